@@ -156,7 +156,7 @@ Bits      Field        Meaning
                        message base
 63:32     row_off      start of the current level-0 row, signed offset
 79:64     left         bytes of the current block from the entry's packed
-                       position to the block's end, 0 to 65,535
+                       position to the block's end, 1 to 65,535
 91:80     idx0         index of the current block in its row, 0 to c0 - 1
 103:92    idx1         index of the row in its plane, 0 to c1 - 1
 115:104   idx2         index of the plane, 0 to c2 - 1
@@ -166,10 +166,11 @@ Bits      Field        Meaning
 ========= ============ =====================================================
 
 An entry describes the walk at packed position ``entry * interval`` of any
-message that uses the slot. Bits 115:0 are stored in the checkpoint table of
+message that uses the slot. Its current block is the block that holds the
+byte at that position, never a zero-length block, so ``left`` is at least 1. Bits 115:0 are stored in the checkpoint table of
 every handler at table index ``slot * E + entry``, where ``E`` is the number
-of entries per slot: 256 divided by ``NUM_SLOTS`` rounded up to a power of
-two (``NUM_SLOTS`` = 4 gives E = 64). A fill with ``slot`` >= ``NUM_SLOTS``
+of entries per slot: 256 divided by ``NUM_SLOTS``, rounded down to a power
+of two (``NUM_SLOTS`` = 2 gives 128, 3 and 4 give 64, 5 to 8 give 32). A fill with ``slot`` >= ``NUM_SLOTS``
 or ``entry`` >= E is refused: it is not stored and error code 5 is logged.
 A stored fill sets the entry's valid flag. The fill producer must compute
 entries from the same descriptor that the slot holds. It must not fill a
@@ -245,7 +246,7 @@ Address    Register             Domain Acc  Contents
 0x100 +    SLOT_L0, SLOT_L1,    hclk   RW   [11:0] count, [31:16] block
 0x20*s     SLOT_L2 (+0, +4, +8)             length, for levels 0, 1, 2
 0x10C +    SLOT_S0, SLOT_S1,    hclk   RW   signed strides s0, s1, s2 in
-0x20*s     SLOT_S2 (+0xC..+0x14)             bytes
+0x20*s     SLOT_S2                          bytes, at +0xC, +0x10, +0x14
 0x118 +    SLOT_COMMIT          core   WO   write any value: commit the
 0x20*s                                      staged slot ``s``
 0x400 +    MSG_BASE_LO          core   RW   host base address [31:0]
@@ -366,7 +367,11 @@ Throughput
 
 With 64-byte aligned blocks of 64 bytes or more, the block sustains one
 64-byte host write a cycle, 51.2 GB/s at 800 MHz, when the host returns
-credits fast enough and the payload stream delivers one beat a cycle.
+credits fast enough and the payload stream delivers one beat a cycle. This
+holds for packets of 4 KiB whose seek takes at most as many steps as the
+packet has beats, which a long vector factored over the three levels with
+``c0`` near 64 gives. Short packets and long seeks lower it, because a
+handler holds one packet from its first beat until its buffer is read.
 
 Handler partition ports
 -----------------------
