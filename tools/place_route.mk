@@ -1,0 +1,4 @@
+# Place-and-route tool
+
+# The flow runs on laypnr, which takes OpenROAD's command line and Tcl.
+export OPENROAD_EXE ?= /usr/local/bin/laypnr

@@ -1,0 +1,15 @@
+# Tool commands
+
+SYNTH_THREADS ?= 4
+SIM_THREADS ?= 4
+
+# Synthesis: $(call synthesize,TOP,OUT,SDC,RTL,CELL_LIBS,MACRO_LIBS,BLACKBOXES)
+synthesize = gatesyn --run-record $(2)/run.json tools/synth.tcl \
+  top $(1) out $(2) sdc $(3) rtl "$(4)" cells "$(5)" macros "$(6)" blackbox "$(7)" \
+  threads $(SYNTH_THREADS)
+
+# Simulation of one bench run: $(call simulate,TOP,FILES,SEED,PLUSARGS)
+simulate = poppy sim --threads $(SIM_THREADS) --top $(1) --seed $(3) $(2) $(4)
+
+# Tool versions, for the run records
+tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
