@@ -1,0 +1,129 @@
+# Bouar-DTU build
+
+SHELL := /bin/bash
+BUILD_DIR ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+# Sources
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+HANDLER_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/handler/*.sv))
+TOP_RTL := $(HANDLER_RTL) $(sort $(wildcard rtl/top/*.sv))
+HANDLER_SDC_FUNC := flow/constraints/dtu_handler.func.sdc
+TOP_SDC_FUNC := flow/constraints/dtu_top.func.sdc
+CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
+
+# Slow corner Liberty
+# The cells come in LVT, RVT and SLVT. Synthesis mixes all three, and the
+# macros are read last because the first library sets the units.
+VT_FLAVOURS := LVT RVT SLVT
+SS_DIR := $(BUILD_DIR)/lib/ss
+SS_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(SS_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+  $(SS_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+  $(SS_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+  $(SS_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+  $(SS_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeram7_64x256 fakeram_256x128 fakeregfile_64x64
+SS_MACRO_LIBS := $(foreach macro,$(MACROS),$(SS_DIR)/$(macro).lib)
+
+$(SS_DIR)/%.lib: $(LIB_SOURCE)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(SS_DIR)/%.lib: $(LIB_SOURCE)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: libs
+libs: $(SS_CELL_LIBS) $(SS_MACRO_LIBS)
+
+# Synthesis
+HANDLER_SYNTH := $(BUILD_DIR)/dtu_handler/synth
+TOP_SYNTH := $(BUILD_DIR)/dtu_top/synth
+
+# The top takes the handler from its hardened timing view once the layout
+# has written one, and as a black box with the RTL's ports until then.
+HANDLER_VIEW ?= $(BUILD_DIR)/dtu_handler/results/asap7/dtu_handler/base/dtu_handler_slow.lib
+TOP_MACRO_LIBS = $(wildcard $(HANDLER_VIEW))
+TOP_BLACKBOXES = $(if $(TOP_MACRO_LIBS),,dtu_handler)
+
+$(HANDLER_SYNTH)/dtu_handler.v: $(HANDLER_RTL) $(CONSTRAINTS) tools/synth.tcl | libs
+	@echo "== dtu_handler: synthesis"
+	@mkdir -p $(@D)
+	$(call synthesize,dtu_handler,$(@D),$(HANDLER_SDC_FUNC),$(HANDLER_RTL),$(SS_CELL_LIBS),$(SS_MACRO_LIBS),) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+$(TOP_SYNTH)/dtu_top.v: $(TOP_RTL) $(CONSTRAINTS) tools/synth.tcl $(TOP_MACRO_LIBS) | libs
+	@echo "== dtu_top: synthesis$(if $(TOP_BLACKBOXES), with the handlers as black boxes)"
+	@mkdir -p $(@D)
+	$(call synthesize,dtu_top,$(@D),$(TOP_SDC_FUNC),$(TOP_RTL),$(SS_CELL_LIBS),$(TOP_MACRO_LIBS),$(TOP_BLACKBOXES)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+.PHONY: synth-handler synth-top synth
+synth-handler: $(HANDLER_SYNTH)/dtu_handler.v
+synth-top: $(TOP_SYNTH)/dtu_top.v
+synth: synth-handler synth-top
+
+# Sign-off
+# Each partial run writes to a folder of its own, so runs never empty each
+# other's results.
+SIGNOFF := signoff run
+
+.PHONY: validate early early-handler early-top bench signoff-handler signoff-top signoff
+validate:
+	@echo "== validating sign-off configurations"
+	signoff validate signoff/dtu_handler.toml
+	signoff validate signoff/dtu_top.toml
+
+early: early-handler early-top
+
+early-handler: $(HANDLER_SYNTH)/dtu_handler.v
+	@echo "== dtu_handler: early sign-off on the synthesized netlist"
+	$(SIGNOFF) signoff/dtu_handler.toml --early $< --out $(BUILD_DIR)/signoff-early/dtu_handler
+
+early-top: $(TOP_SYNTH)/dtu_top.v
+	@echo "== dtu_top: early sign-off on the synthesized netlist"
+	$(SIGNOFF) signoff/dtu_top.toml --early $< --out $(BUILD_DIR)/signoff-early/dtu_top
+
+bench:
+	@echo "== design description and testbench on the RTL"
+	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-bench
+
+signoff-handler:
+	@echo "== dtu_handler: sign-off"
+	$(SIGNOFF) signoff/dtu_handler.toml
+
+signoff-top: signoff-handler
+	@echo "== dtu_top: sign-off"
+	$(SIGNOFF) signoff/dtu_top.toml
+
+signoff: signoff-top
+
+# Simulation of single bench runs: make sim TEST=ahb SEED=3
+TEST ?= workload
+SEED ?= 1
+.PHONY: sim
+sim:
+	@echo "== simulation of +test=$(TEST) with seed $(SEED)"
+	$(call simulate,dtu_tb,-f tb/bench.f,$(SEED),+test=$(TEST) +seed=$(SEED))
+
+.PHONY: versions
+versions:
+	@$(tool_versions)
+
+.PHONY: clean-synth
+clean-synth:
+	rm -rf $(HANDLER_SYNTH) $(TOP_SYNTH)
+
+# Layout, floorplan to GDS
+HANDLER_NETLIST := $(HANDLER_SYNTH)/dtu_handler.v
+HANDLER_SDC := $(HANDLER_SDC_FUNC)
+TOP_NETLIST := $(TOP_SYNTH)/dtu_top.v
+TOP_SDC := $(TOP_SDC_FUNC)
+include flow/flow.mk

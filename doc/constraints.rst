@@ -1,0 +1,271 @@
+Timing constraints
+==================
+
+Bouar-DTU is timed in two modes at two levels. Each level has one SDC file
+per mode in ``flow/constraints``, and every file stands alone:
+
+============ ============================ =============================
+Level        Functional mode (``func``)   Scan shift mode (``shift``)
+============ ============================ =============================
+``dtu_top``  ``dtu_top.func.sdc``         ``dtu_top.shift.sdc``
+handler      ``dtu_handler.func.sdc``     ``dtu_handler.shift.sdc``
+============ ============================ =============================
+
+Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
+Synthesis and the layout flow read the functional file. Sign-off reads both
+files of a level, one session for each mode and corner.
+
+Each file is ordered the same way: clocks, derates, case analysis, drivers
+and loads, then the port budgets interface by interface, then the
+exceptions. The port budgets are set after the helper
+``/opt/signoff/sdc.tcl`` is sourced, because each budget counts from the
+mean clock arrival at the registers (``at_mean_arrival``). Before the clock
+tree is built this is the plain clock. After it, the helper adds the
+register nearest the mean as reference pin, so the flow must source the SDC
+again once the tree is built.
+
+Clocks and modes
+----------------
+
+``clk`` and ``hclk`` are asynchronous. Sign-off needs no clock groups for
+that, and none are set. Their paths are bounded as described under Resets
+and crossings.
+
+====== ============ ============= ================= ================
+Clock  ``func``     ``shift``     Setup uncertainty Hold uncertainty
+====== ============ ============= ================= ================
+clk    1250 ps      10000 ps      38 ps             8 ps
+hclk   2500 ps      10000 ps      75 ps             8 ps
+====== ============ ============= ================= ================
+
+The handler has ``clk`` alone. The mode is set by case analysis on two
+ports:
+
+============= ======== =========
+Port          ``func`` ``shift``
+============= ======== =========
+``scan_en``   0        1
+``test_mode`` 0        1
+============= ======== =========
+
+In ``shift`` the reset synchronizers are bypassed, so ``rst_n`` (and at the
+top ``hresetn``) reaches the register resets directly.
+
+Derates
+-------
+
+Cells and nets carry a derate of 5% early and late in both modes, which
+stands for on-chip variation. The three SRAM types (``fakeram7_64x256``,
+``fakeram_256x128``, ``fakeregfile_64x64``) have a typical Liberty view only,
+so their cell delays carry 10% early and late instead. They are derated by
+library cell in the handler files. The top has no SRAM of its own, and the
+handler's timing views are written per corner, so the top files set no SRAM
+derate.
+
+Top-level port budgets
+----------------------
+
+The top's budgets are the specification's. An input delay is the time
+after the clock edge at which the signal reaches the pin, and an output
+delay is the time that the outside needs before the next edge. Every
+``-min`` value is 0, so every port keeps its hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``pl_valid``, ``pl_data``, ``pl_hdr``, ``pl_first``, ``pl_last``,
+       ``pl_bytes``
+     - clk
+     - 560 ps
+     -
+   * - ``pl_ready``
+     - clk
+     -
+     - 625 ps
+   * - ``ck_valid``, ``ck_data``
+     - clk
+     - 500 ps
+     -
+   * - ``ck_credit``
+     - clk
+     -
+     - 625 ps
+   * - ``hw_valid``, ``hw_addr``, ``hw_data``, ``hw_be``
+     - clk
+     -
+     - 625 ps
+   * - ``hw_credit``
+     - clk
+     - 560 ps
+     -
+   * - ``cpl_valid``, ``cpl_msg``
+     - clk
+     -
+     - 440 ps
+   * - ``ahb_*``
+     - hclk
+     - 1000 ps
+     - 1000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - clk
+     - 625 ps
+     - 625 ps
+   * - ``hresetn``, ``scan_in[19]``, ``scan_out[19]``
+     - hclk
+     - 1250 ps
+     - 1250 ps
+   * - ``rst_n``
+     - none
+     - bounded
+     -
+
+Ports without a budget of their own get half the period of their clock.
+Scan chain 19 runs through the ``hclk`` registers, so its ports belong to
+``hclk``. In ``shift`` every port gets half of 10 ns (5000 ps) on its
+clock, with the same split between the clocks.
+
+Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_L``, and
+every output drives 5 fF.
+
+Handler port budgets
+--------------------
+
+Every handler port is registered inside the handler, and the top registers
+every handler output before it uses it. Each handler port path therefore
+runs from a top register to a handler register or back, and the budget
+gives the top its share of that path. The handler must close its own part
+in what remains.
+
+The longest input route is from a distribution register in the south strip
+to a handler of the second row (H4 to H6), on M7 over a first-row handler:
+45 um of strip, a 10 um channel, 110 um across the first-row handler and up
+to 12 um of channel, about 180 um, plus up to 75 um along the strip to the
+handler's pin column. That is 255 um, laid as three segments of 85 um with
+two repeaters. The payload for H7, which is reached from the top strip over
+H7 itself, is shorter. The estimate below uses the slow corner, LVT cells
+and the platform's mean signal wire (0.032 kOhm/um, 0.173 fF/um).
+
+=================================================== ========
+Top side of an input path                            Time
+=================================================== ========
+Register clock to output, driving the first 16 fF    106 ps
+Two repeaters (``BUFx6f``), 16 fF each                83 ps
+Wire, three 85 um segments at 24 ps                   72 ps
+5% late derate                                        13 ps
+Skew against the handler's mean clock arrival         30 ps
+Total                                                304 ps
+=================================================== ========
+
+The input budget is set to 500 ps. This leaves the top 196 ps for detours
+around congestion in the strips and for a third repeater. The handler then
+has 1250 - 38 - 500 = 712 ps from the pin to its input registers, which a
+pin-to-register route inside the handler needs only a fraction of.
+
+The longest output route is the request of a first-row handler, which
+climbs over the second row into the north strip: a 12 um channel, 110 um
+across the second-row handler, 10 um of channel and 30 um of north strip,
+plus up to 75 um along the strip, about 240 um. On the top side it needs two
+repeaters (83 ps), three wire segments (72 ps), the merge stage's input
+select (about 40 ps), the setup time of its register (17 ps), the derate
+(11 ps) and the same 30 ps of skew, 253 ps in all. The output budget is set
+to 500 ps as well, which leaves the handler 712 ps from its clock to the
+pin.
+
+The returns on the south edge (``pkt_done``, ``fill_done``, ``err_*``)
+and ``req_ready`` get the same budgets. Where a receiver lies farther from
+the handler than the routes above, the top adds a register in the strip.
+
+====================================================== ======= =======
+Handler ports                                          Input   Output
+====================================================== ======= =======
+``pkt_*``, ``fill_*``, ``cfg_*``                       500 ps  500 ps
+``req_*``                                              500 ps  500 ps
+``err_*``                                                      500 ps
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  625 ps  625 ps
+``rst_n``                                              bounded
+Every port in ``shift``                                5000 ps 5000 ps
+====================================================== ======= =======
+
+The same numbers stand in the handler's sign-off configuration, where they
+are the limits of the handler's ``[[timing.port]]`` entries. The driver is
+the top's port driver (``BUFx2_ASAP7_75t_L``), which is weaker than the
+repeater that the top will place at the pin. The load of 5 fF covers a
+12 um channel (2 fF), the input of that repeater and some margin.
+
+Note that these budgets hold only while no top logic joins a handler
+output to a handler input in the same cycle. The merge stage computes
+``req_ready`` from the requests' ``req_valid`` through its arbiter, so the
+path from one handler's request register to another handler's
+``req_ready`` gets 1250 - 38 - 712 - 712 ps, less than nothing, against the
+budgets, and synthesis has timed it as the top's latest path. Either the merge stage
+must take ``req_ready`` from a register, or the request budgets must be
+derived again for that path.
+
+Resets and crossings
+--------------------
+
+Each exception is written with its reason above it. No full false path,
+clock group or multicycle path is used.
+
+============================================= ========================
+Paths                                         Bound
+============================================= ========================
+From ``rst_n`` (``func``)                     1250 ps
+From ``rst_n`` (``shift``)                    10000 ps
+``clk`` to ``hclk``, ``hclk`` to ``clk``      1250 ps
+From ``hresetn`` to ``clk`` registers         input delay plus 1250 ps
+============================================= ========================
+
+Every bound is a ``set_max_delay -ignore_clock_latency``, paired with a
+``set_false_path -hold`` on the same paths.
+
+``rst_n`` is asserted without a clock and released through the reset
+synchronizers, so it has no input delay. Its paths end on the synchronizers'
+clear pins and, at the top, on the four handshake outputs that it forces low
+(``pl_ready``, ``ck_credit``, ``hw_valid``, ``cpl_valid``). A path to an
+output keeps the output's budget inside the bound, so in ``func`` the reset
+has 1250 - 625 = 625 ps (440 ps less for ``cpl_valid``) from its pin to
+those ports. In ``shift`` the reset drives every register's reset directly.
+An input delay of half the period would leave no time for the path through
+to an output, so the bound there is one shift period.
+
+Synthesis alone replaces the ``rst_n`` bound by an input delay of 0 on
+``clk``. Under the bound it takes ``rst_n`` for asynchronous and builds the
+test mode bypass of the reset synchronizer as a glitch-free mux, whose
+redundant term leaves ``rst_n`` wired past the synchronizer in functional
+mode, which the crossing check rejects.
+
+Every crossing between ``clk`` and ``hclk`` ends either on the first stage
+of a two-flop synchronizer (``dtu_sync``), or on a register that holds
+address, data or response and is read only behind a synchronized request or
+acknowledge. The held data and its request leave their registers on the same
+edge. The receiving side reads the data at the earliest two of its own
+edges after the request reaches the synchronizer, at least 2500 ps later
+in either direction. A bound of 1250 ps keeps every bit of a transfer
+inside that window with half of it to spare, and leaves the synchronizers'
+first stages nearly a full core period to resolve. The bound ignores clock
+latency because the two trees are unrelated.
+
+``hresetn`` is synchronous to ``hclk`` and has an ``hclk`` input delay, but
+it also clears the request synchronizer on the core side without a ``clk``
+edge. That path gets one core period after the input delay: 2500 ps in
+``func`` and 6250 ps in ``shift``.
+
+Scan ports
+----------
+
+The scan ports exist in the RTL, with ``scan_out`` tied low and ``scan_in``
+unread, because the layout flow swaps the flops and stitches the chains
+after placement. The ports are constrained from the start at half the
+period, so the same files serve before and after stitching. In ``func``
+``scan_en`` is 0, and sign-off compares the stitched netlist with the
+RTL with ``scan_en`` held at 0.
+
+The ICG cells take ``scan_en`` on their ``SE`` pin. In ``shift`` that pin is
+1, and OpenSTA then passes no clock edge through the gate, so the gated
+registers of the shift mode are not timed by the flow. Sign-off times them.

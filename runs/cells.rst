@@ -1,0 +1,56 @@
+Cell counts after synthesis
+===========================
+
+First synthesis of both levels at the slow corner with LVT, RVT and SLVT
+cells, ``NUM_SLOTS`` = 4, registers kept as written. The RTL was the working
+tree on top of commit ``f96da95``, synthesized on 2026-12-25 with
+``make synth-handler synth-top``. The top was built with the handlers as
+black boxes, so its count holds the eight handler instances as macros.
+
+========= ======== ====== ======= ====== ======== =========
+Level     Cells    Logic  Buffers Flops  Macros   Plan
+========= ======== ====== ======= ====== ======== =========
+handler   18,335   13,001 4       5,326  4 SRAMs  24,000
+top       37,353   22,291 6       15,048 8 blocks 17,000
+total     184,033                                 209,000
+========= ======== ====== ======= ====== ======== =========
+
+Logic counts every cell that is neither a flop, a macro nor a buffer or tie
+cell, and includes the clock gates. The total is the top plus eight
+handlers, and its macros are the 32 SRAMs.
+
+The handler is 24% under its plan and the top 2.2 times over it. The top's
+flops (15,048 against a rough 12,500) explain most of it:
+
+=============================== ======
+Top unit                        Flops
+=============================== ======
+merge stages (four, with skid)  5,050
+ingress                         2,784
+completion                      2,086
+distribution                    1,606
+host port                       1,281
+other units                     2,241
+=============================== ======
+
+The top stays under the sign-off ceiling for a synthesized netlist (1.5
+times the locked 34,000 cells), and the total stays under its plan.
+
+Threshold flavours, share of all cells:
+
+========= ====== ====== ======
+Level     LVT    RVT    SLVT
+========= ====== ====== ======
+handler   2.5%   95.3%  2.1%
+top       5.1%   92.5%  2.4%
+========= ====== ====== ======
+
+SLVT stays far below its cap of 35%. Both levels meet 1250 ps by the
+synthesis estimate of the layout (0 ps to spare in the handler, 2 ps at the
+top), with no margin left. The handler's latest path ends in the walk
+engine (``u_walk.index2``), and the top's in the completion unit
+(``u_completion.fresh``). An earlier build of the same day also timed a
+path from one handler's ``req_valid`` through the merge stage's arbiter to
+another handler's ``req_ready``, a combinational path that the handler port
+budgets leave no time for. The timing constraints document explains this
+under Handler port budgets.

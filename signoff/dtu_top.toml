@@ -1,0 +1,86 @@
+# Bouar-DTU top level
+include = "signoff/dtu_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dtu_top/synth/dtu_top.v"
+def = "build/dtu_top/results/asap7/dtu_top/base/6_final.def"
+gds = "build/dtu_top/results/asap7/dtu_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dtu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dtu_top.shift.sdc"]
+
+# Hardened handler partition, eight instances
+[[macro]]
+name = "dtu_handler"
+lef = "build/dtu_handler/results/asap7/dtu_handler/base/dtu_handler.lef"
+gds = "build/dtu_handler/results/asap7/dtu_handler/base/6_final.gds"
+lib = { slow = "build/dtu_handler/results/asap7/dtu_handler/base/dtu_handler_slow.lib", typical = "build/dtu_handler/results/asap7/dtu_handler/base/dtu_handler_typical.lib", fast = "build/dtu_handler/results/asap7/dtu_handler/base/dtu_handler_fast.lib" }
+
+# SRAMs inside the handler
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Scan flops and chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains 16 to 19 after synthesis, and the handlers' chains are joined to the top's scan ports; in RTL scan_out is tied low and scan_in is unread"
+
+# Register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request"]
+reason = "the access request crosses from hclk to clk through u_cfg_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack"]
+reason = "the acknowledge crosses from clk to hclk through u_cfg_cdc.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2"]
+reason = "the core-ready flag is the core reset synchronizer's output and crosses to hclk through u_cfg_cdc.u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.access_addr", "u_cfg_cdc.access_write", "u_cfg_cdc.access_wdata", "u_cfg_cdc.access_slot"]
+reason = "address, data and staged slot are held in hclk from the request's launch until its acknowledge, and the core reads them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.done_error", "u_cfg_cdc.done_rdata"]
+reason = "the response is held in clk when the access completes, together with the acknowledge, and the slave reads it only behind the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously and reaches the core reset synchronizer u_reset_sync and the clear of the core-ready synchronizer in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "the fabric releases hresetn synchronously to hclk and the AHB-Lite slave takes it directly as a synchronous reset; in clk it only clears the request synchronizer, whose two resynchronizing flops it does not reach"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn"]
+reason = "in test mode the reset synchronizers are bypassed and the reset pins reset the registers directly; both are held inactive while the chains shift"
