@@ -1,0 +1,377 @@
+# Floorplan check
+
+# Reads a placed level as DEF with its flow settings and fails on the first
+# report of any rule that does not hold.
+set level $::env(CHECK_LEVEL)
+set def_file $::env(CHECK_DEF)
+set config_file $::env(CHECK_CONFIG)
+set failures 0
+set checked 0
+
+proc pass {rule message} {
+  global checked
+  incr checked
+  puts "PASS $rule: $message"
+}
+
+proc fail {rule message} {
+  global checked failures
+  incr checked
+  incr failures
+  puts "FAIL $rule: $message"
+}
+
+# Read the settings of the level
+set settings [dict create]
+set stream [open $config_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $stream
+proc setting {name default} {
+  global settings
+  if {[dict exists $settings $name]} {
+    return [dict get $settings $name]
+  }
+  return $default
+}
+
+# Read the layout
+puts "Floorplan check: $level from $def_file"
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Find the core from the rows
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  fail rows "the layout has no rows"
+  set core [list 0 0 0 0]
+} else {
+  set core_x0 1e18
+  set core_y0 1e18
+  set core_x1 -1e18
+  set core_y1 -1e18
+  foreach row $rows {
+    set box [$row getBBox]
+    set core_x0 [expr {min($core_x0, [$box xMin])}]
+    set core_y0 [expr {min($core_y0, [$box yMin])}]
+    set core_x1 [expr {max($core_x1, [$box xMax])}]
+    set core_y1 [expr {max($core_y1, [$box yMax])}]
+  }
+}
+set die [$block getDieArea]
+
+# Utilization
+# Cells, taps and macros over the core. Scan, the clock tree and repair add
+# to what the floorplan started with, which the upper bound allows for.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set target [setting CORE_UTILIZATION 52]
+set low [expr {$target - 2.0}]
+set high [expr {$target + 12.0}]
+if {$level eq "dtu_handler"} {
+  if {$utilization >= $low && $utilization <= $high} {
+    pass utilization [format "%.1f%% of the core (target %s%%, allowed %.0f to %.0f)" $utilization $target $low $high]
+  } else {
+    fail utilization [format "%.1f%% of the core, allowed %.0f to %.0f" $utilization $low $high]
+  }
+}
+
+# Routing layers
+set routing_top [expr {$level eq "dtu_handler" ? "M6" : "M7"}]
+if {[setting MAX_ROUTING_LAYER ""] eq $routing_top} {
+  pass layers "the flow routes up to $routing_top"
+} else {
+  fail layers "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER unset], it must be $routing_top"
+}
+set top_level [[[ord::get_db] getTech] findLayer $routing_top]
+set too_high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_level getRoutingLevel]} {
+        incr too_high
+        break
+      }
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$top_level getRoutingLevel]} {
+        incr too_high
+      }
+    }
+  }
+}
+if {$too_high == 0} {
+  pass layers "no signal wire or pin above $routing_top"
+} else {
+  fail layers "$too_high signal nets or pins above $routing_top"
+}
+
+# Pin sides
+proc pin_side {port} {
+  global die
+  set sides {}
+  foreach pin [$port getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMin] <= [$die yMin]} { lappend sides south }
+    if {[$box yMax] >= [$die yMax]} { lappend sides north }
+    if {[$box xMin] <= [$die xMin]} { lappend sides west }
+    if {[$box xMax] >= [$die xMax]} { lappend sides east }
+  }
+  if {[llength $sides] == 0} {
+    return unplaced
+  }
+  return [lindex $sides 0]
+}
+if {$level eq "dtu_handler"} {
+  set wrong {}
+  set count 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$port getName]
+    set side [pin_side $port]
+    set expected [expr {[string match req_* $name] ? "north" : "south"}]
+    incr count
+    if {$side ne $expected} {
+      lappend wrong "$name ($side, not $expected)"
+    }
+  }
+  if {[llength $wrong] == 0} {
+    pass pins "$count pins, requests on the north edge and all others on the south edge"
+  } else {
+    fail pins "[llength $wrong] pins on the wrong side, such as [lrange $wrong 0 4]"
+  }
+
+  # Clock, reset and scan pins in the middle of the south edge
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set far {}
+  foreach name {clk rst_n scan_en test_mode} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      lappend far "$name (missing)"
+      continue
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > 0.25 * ([$die xMax] - [$die xMin])} {
+      lappend far $name
+    }
+  }
+  if {[llength $far] == 0} {
+    pass pins "clock, reset and scan controls within the middle half of the south edge"
+  } else {
+    fail pins "controls away from the middle of the south edge: $far"
+  }
+}
+
+# Macros
+# fakeram pins lie on the master's west edge on M4. R0 and MX keep them
+# west, MY and R180 turn them east, and rotated orientations would put them
+# across the M4 direction.
+proc pin_edge {orient} {
+  switch $orient {
+    R0 - MX { return west }
+    MY - R180 { return east }
+    default { return rotated }
+  }
+}
+if {$level eq "dtu_handler"} {
+  set gap [setting MACRO_EDGE_GAP 14]
+  set payload {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set edge [pin_edge $orient]
+
+    # Flush with the core edge or clear of it by the gap
+    set distances [list [expr {[$box xMin] - $core_x0}] [expr {$core_x1 - [$box xMax]}] \
+      [expr {[$box yMin] - $core_y0}] [expr {$core_y1 - [$box yMax]}]]
+    set short {}
+    foreach distance $distances side {west east south north} {
+      set distance [um $distance]
+      if {$distance > 0.01 && $distance < $gap} {
+        lappend short [format "%s %.2f um" $side $distance]
+      }
+    }
+    if {[llength $short] == 0} {
+      pass macros "$name lies flush with the core edge or $gap um clear of it"
+    } else {
+      fail macros "$name leaves a strip narrower than $gap um to the core edge: $short"
+    }
+
+    # Pins facing into the core
+    set pin_x [expr {$edge eq "west" ? [$box xMin] : [$box xMax]}]
+    if {$edge eq "rotated"} {
+      fail macros "$name is placed $orient, which turns its M4 pins across the M4 direction"
+    } elseif {($edge eq "west" && $pin_x - $core_x0 < 1) || ($edge eq "east" && $core_x1 - $pin_x < 1)} {
+      fail macros "$name ($orient) has its pins against the core edge"
+    } else {
+      pass macros "$name ($orient) has its pins facing $edge into the core"
+    }
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend payload [list $inst [$box xMin] $edge]
+    }
+  }
+
+  # The payload halves face each other
+  set payload [lsort -integer -index 1 $payload]
+  if {[llength $payload] != 2} {
+    fail macros "[llength $payload] payload SRAMs, expected 2"
+  } elseif {[lindex $payload 0 2] eq "east" && [lindex $payload 1 2] eq "west"} {
+    pass macros "the payload SRAMs face each other"
+  } else {
+    fail macros "the payload SRAMs do not face each other"
+  }
+}
+
+# Scan chains
+# Each chain is traced from scan_in through the SI pins, buffers and
+# inverters to scan_out. Every scan flop must be on exactly one chain, and
+# no chain may end on a synchronizer's first stage.
+# Find the scan inputs and ports that a net reaches through buffers and
+# inverters
+proc chain_fanout {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach port [$net getBTerms] {
+      lappend ports [$port getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV)x} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$level eq "dtu_handler" && $scan_flops > 0} {
+  set on_chain [dict create]
+  set stitched 0
+  set started 0
+  set lengths {}
+  for {set chain 0} {$chain < [setting SCAN_CHAINS 2]} {incr chain} {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+      fail scan "chain $chain has no scan ports"
+      continue
+    }
+    set net [$in_port getNet]
+    set length 0
+    set last ""
+    set ended 0
+    for {set step 0} {$step <= $scan_flops} {incr step} {
+      lassign [chain_fanout $net] flops ports
+      if {[lsearch -exact $ports [$out_port getName]] >= 0} {
+        set ended 1
+        break
+      }
+      if {[llength $flops] != 1} {
+        break
+      }
+      set inst [lindex $flops 0]
+      if {[dict exists $on_chain [$inst getName]]} {
+        fail scan "chain $chain meets [$inst getName] a second time"
+        break
+      }
+      dict set on_chain [$inst getName] $chain
+      set last [$inst getName]
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$length > 0} {
+      incr started
+    }
+    if {!$ended} {
+      if {$length > 0} {
+        fail scan "chain $chain breaks after $length flops ([llength $flops] scan inputs follow $last)"
+      }
+      continue
+    }
+    incr stitched
+    lappend lengths $length
+    if {[string match *stage1* $last]} {
+      fail scan "chain $chain ends on a synchronizer's first stage ($last)"
+    } else {
+      pass scan "chain $chain runs through $length flops and ends on $last"
+    }
+  }
+  if {$started == 0} {
+    puts "NOTE scan: no chain is stitched yet, so chains are not judged"
+  } elseif {$stitched > 0} {
+    if {[dict size $on_chain] == $scan_flops} {
+      pass scan "all $scan_flops scan flops are on a chain"
+    } else {
+      fail scan "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
+    }
+    if {[llength $lengths] > 1 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+      fail scan "chains are unbalanced: $lengths"
+    }
+  }
+}
+
+# The top's rules (channels, notch, pin sides by interface) are not written
+# yet, so a top cannot pass.
+if {$level ne "dtu_handler"} {
+  fail top "no rules for $level yet: channels, notch and pin sides are unchecked"
+}
+
+puts "Floorplan check: $checked rules checked, $failures failed"
+if {$failures > 0} {
+  exit 1
+}

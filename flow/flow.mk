@@ -1,0 +1,119 @@
+# Physical flow
+
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(REPO_DIR)/tools/place_route.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(REPO_DIR)/build
+PNR_THREADS ?= 8
+
+HANDLER_NETLIST ?= $(BUILD_DIR)/dtu_handler/synth/dtu_handler.v
+HANDLER_SDC ?= $(REPO_DIR)/flow/constraints/dtu_handler.func.sdc
+TOP_NETLIST ?= $(BUILD_DIR)/dtu_top/synth/dtu_top.v
+TOP_SDC ?= $(REPO_DIR)/flow/constraints/dtu_top.func.sdc
+
+# The platform sets its own list, so this one goes on the command line.
+# Plain flops must map to DFFHQN, which has a scan twin, and SDFH stays free
+# for resizing after the swap.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+FLOW_STAGES = floorplan place cts route final abstract
+flow_target_floorplan = floorplan
+flow_target_place = place
+flow_target_cts = cts
+flow_target_route = route
+flow_target_final = finish
+flow_target_abstract = generate_abstract
+
+# Per level: import the netlist and constraints, then run a stage.
+# A new netlist or SDC clears the level's later results, because the flow
+# is told (-o) never to rebuild its own synthesis outputs.
+define flow_level
+$(1)_RESULTS = $(BUILD_DIR)/$(2)/results/asap7/$(2)/base
+$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(REPO_DIR)/flow/$(2)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(2) \
+  FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(1)_NETLIST=$(abspath $($(1)_NETLIST)) \
+  $(1)_SDC=$(abspath $($(1)_SDC)) \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_2_yosys.v: $($(1)_NETLIST)
+	@echo "== $(2): importing netlist $$<"
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $($(1)_SDC)
+	@echo "== $(2): importing constraints $$<"
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
+	cp $$< $$@
+
+.PHONY: $(foreach stage,$(FLOW_STAGES),$(3)-$(stage))
+$(foreach stage,$(FLOW_STAGES),$(3)-$(stage)): $(3)-%: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+	@echo "== $(2): $$* stage"
+	$$($(1)_FLOW) $$(flow_target_$$*)
+
+.PHONY: $(3)-clean
+$(3)-clean:
+	rm -rf $(BUILD_DIR)/$(2)/results $(BUILD_DIR)/$(2)/logs $(BUILD_DIR)/$(2)/reports $(BUILD_DIR)/$(2)/objects
+endef
+
+$(eval $(call flow_level,HANDLER,dtu_handler,handler))
+$(eval $(call flow_level,TOP,dtu_top,top))
+
+# Exchange files
+# The router's databases are read back by the open tools as DEF only.
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDLER_LEFS = $(CELL_LEFS) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_LEF_DIR)/$(macro).lef)
+TOP_LEFS = $(CELL_LEFS) $(HANDLER_RESULTS)/dtu_handler.lef
+
+%.def: %.odb
+	@echo "== writing $@"
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/export_def.tcl
+
+# Layout picture of a level at a stage
+PICTURE_STAGE ?= 3_place
+.PHONY: handler-picture top-picture
+handler-picture: $(HANDLER_RESULTS)/$(PICTURE_STAGE).def
+top-picture: $(TOP_RESULTS)/$(PICTURE_STAGE).def
+handler-picture top-picture: %-picture:
+	@echo "== $*: picture of $(PICTURE_STAGE)"
+	mkdir -p $(REPO_DIR)/runs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_LEFS="$($(call upper,$*)_LEFS)" \
+	  LAYOUT_PNG=$(REPO_DIR)/runs/$(LEVEL_NAME_$*)_$(PICTURE_STAGE).png \
+	  openroad -exit -no_init -no_splash $(REPO_DIR)/flow/scripts/layout_picture.tcl
+
+upper = $(if $(filter handler,$(1)),HANDLER,TOP)
+LEVEL_NAME_handler = dtu_handler
+LEVEL_NAME_top = dtu_top
+
+# Floorplan check
+# It reads a placed level as DEF with the level's settings. The bad handler
+# in tests/cases must make it fail.
+CHECK_STAGE ?= 3_place
+FLOORPLAN_CHECK = openroad -exit -no_init -no_splash $(REPO_DIR)/flow/checks/floorplan_check.tcl
+.PHONY: handler-check top-check floorplan-check-bad
+handler-check: $(HANDLER_RESULTS)/$(CHECK_STAGE).def
+top-check: $(TOP_RESULTS)/$(CHECK_STAGE).def
+handler-check top-check: %-check:
+	@echo "== $(LEVEL_NAME_$*): floorplan check of $(CHECK_STAGE)"
+	CHECK_LEVEL=$(LEVEL_NAME_$*) CHECK_DEF=$< CHECK_CONFIG=$(REPO_DIR)/flow/$(LEVEL_NAME_$*)/config.mk \
+	  CHECK_LEFS="$($(call upper,$*)_LEFS)" $(FLOORPLAN_CHECK)
+
+floorplan-check-bad:
+	@echo "== floorplan check of a bad handler, which must fail"
+	mkdir -p $(BUILD_DIR)/pd
+	! CHECK_LEVEL=dtu_handler CHECK_DEF=$(REPO_DIR)/tests/cases/handler_bad_floorplan.def \
+	  CHECK_CONFIG=$(REPO_DIR)/flow/dtu_handler/config.mk CHECK_LEFS="$(HANDLER_LEFS)" \
+	  $(FLOORPLAN_CHECK) > $(BUILD_DIR)/pd/floorplan_check_bad.log 2>&1
+	grep -E '^(PASS|FAIL|NOTE)' $(BUILD_DIR)/pd/floorplan_check_bad.log
+	grep -q '^Floorplan check: .* [1-9][0-9]* failed' $(BUILD_DIR)/pd/floorplan_check_bad.log
+	@echo "== the check failed on its rules, as it must"

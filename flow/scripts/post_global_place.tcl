@@ -1,0 +1,11 @@
+# After global placement
+
+# Drop the walk engine's partial blockage
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
