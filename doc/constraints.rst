@@ -17,10 +17,10 @@ files of a level, one session for each mode and corner.
 
 Each file is ordered the same way: clocks, derates, case analysis, drivers
 and loads, then the port budgets interface by interface, then the
-exceptions. The port budgets are set after the helper
+exceptions. The port budgets are set after the sign-off procedure file
 ``/opt/signoff/sdc.tcl`` is sourced, because each budget counts from the
 mean clock arrival at the registers (``at_mean_arrival``). Before the clock
-tree is built this is the plain clock. After it, the helper adds the
+tree is built this is the plain clock. After it, the procedure adds the
 register nearest the mean as reference pin, so the flow must source the SDC
 again once the tree is built.
 
