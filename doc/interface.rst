@@ -64,8 +64,10 @@ What a reset of one domain alone does:
 Top-level ports
 ---------------
 
-Every port is registered at the boundary. The AHB-Lite address-phase inputs
-are decoded straight into the response flops.
+Every port is registered at the boundary, with two exceptions. The AHB-Lite
+address-phase inputs are decoded straight into the response flops, and the
+``pl_ready`` flop also takes ``pl_valid``, ``pl_first`` and ``pl_last``, so
+that it can stay high inside a packet and fall before a first beat.
 
 ==================== ===== ====== ==========================================
 Port                 Dir   Width  Description
@@ -376,8 +378,11 @@ handler holds one packet from its first beat until its buffer is read.
 Handler partition ports
 -----------------------
 
-``dtu_handler`` has the parameter ``NUM_SLOTS`` (default 4, 2 to 8). Every
-input is registered inside the handler and every output comes from a flop.
+``dtu_handler`` has the parameter ``NUM_SLOTS`` (default 8, accepted 2 to
+8), and ``dtu_top`` has the same default. Every input is registered inside
+the handler and every output comes from a flop. The exception is
+``req_ready``, which feeds only the load enables of the request and skid
+registers.
 ``rst_n`` is the top's synchronized core reset, synchronized again inside.
 
 ================ ===== ====== ================================================

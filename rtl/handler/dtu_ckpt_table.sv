@@ -1,6 +1,6 @@
 // Checkpoint table
 module dtu_ckpt_table #(
-  parameter int NUM_SLOTS = 4
+  parameter int NUM_SLOTS = 8
 ) (
   input  logic         clk,
   input  logic         rst,

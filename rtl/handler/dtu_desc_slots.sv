@@ -1,6 +1,6 @@
 // Descriptor slots
 module dtu_desc_slots #(
-  parameter int NUM_SLOTS = 4
+  parameter int NUM_SLOTS = 8
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,6 +1,6 @@
 // Handler partition
 module dtu_handler #(
-  parameter int NUM_SLOTS = 4
+  parameter int NUM_SLOTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
