@@ -1,0 +1,21 @@
+// Clock gate cell model
+`timescale 1ns/1ps
+
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // hold the enable while clock is high
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
