@@ -121,6 +121,9 @@ foreach net [$block getNets] {
   }
 }
 foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > [$top_level getRoutingLevel]} {
@@ -365,10 +368,190 @@ if {$level eq "dtu_handler" && $scan_flops > 0} {
   }
 }
 
-# The top's rules (channels, notch, pin sides by interface) are not written
-# yet, so a top cannot pass.
-if {$level ne "dtu_handler"} {
-  fail top "no rules for $level yet: channels, notch and pin sides are unchecked"
+# Top handlers
+# H0 to H6 keep their request pins north, toward the channel or the north
+# strip. H7 is mirrored, so its requests face the hub below it and its
+# payload pins the top strip above it.
+if {$level eq "dtu_top"} {
+  set handlers [dict create]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "dtu_handler" && [regexp {^u_handler(\d)$} [$inst getName] -> index]} {
+      dict set handlers $index $inst
+    }
+  }
+  if {[dict size $handlers] == 8} {
+    pass handlers "eight handler instances u_handler0 to u_handler7"
+  } else {
+    fail handlers "[dict size $handlers] handler instances, expected u_handler0 to u_handler7"
+  }
+  set wrong {}
+  dict for {index inst} $handlers {
+    set expected [expr {$index == 7 ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $expected} {
+      lappend wrong "[$inst getName] [$inst getOrient], not $expected"
+    }
+  }
+  if {[llength $wrong] == 0} {
+    pass handlers "H0 to H6 placed R0 and H7 placed MX"
+  } else {
+    fail handlers "orientations: [join $wrong {, }]"
+  }
+
+  # Channels between neighbours in a row and between the two rows
+  proc handler_box {handlers index} {
+    set box [[dict get $handlers $index] getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set max_channel 12.0
+  set neighbours {0 1 x 1 2 x 2 3 x 4 5 x 5 6 x 1 4 y 2 5 y 3 6 y}
+  set gaps {}
+  set wrong {}
+  foreach {low high axis} $neighbours {
+    if {![dict exists $handlers $low] || ![dict exists $handlers $high]} {
+      lappend wrong "H$low to H$high missing"
+      continue
+    }
+    lassign [handler_box $handlers $low] lx0 ly0 lx1 ly1
+    lassign [handler_box $handlers $high] hx0 hy0 hx1 hy1
+    if {$axis eq "x"} {
+      set gap [um [expr {$hx0 - $lx1}]]
+      set aligned [expr {$ly0 == $hy0}]
+    } else {
+      set gap [um [expr {$hy0 - $ly1}]]
+      set aligned [expr {$lx0 == $hx0}]
+    }
+    lappend gaps [format "%.2f" $gap]
+    if {$gap <= 0 || $gap > $max_channel || !$aligned} {
+      lappend wrong [format "H%d to H%d %.2f um%s" $low $high $gap [expr {$aligned ? "" : ", not aligned"}]]
+    }
+  }
+  if {[llength $wrong] == 0} {
+    pass channels "[llength $gaps] channels between handlers, each at most $max_channel um ([join [lsort -unique $gaps] {, }] um)"
+  } else {
+    fail channels "channels wider than $max_channel um, closed or misaligned: [join $wrong {, }]"
+  }
+
+  # Notch: the hard placement blockage in the die's north-east corner
+  set notch {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $notch] == 0} {
+    fail notch "no placement blockage in the north-east corner of the die"
+    set notch [list [$die xMax] [$die yMax] [$die xMax] [$die yMax]]
+  } else {
+    lassign $notch nx0 ny0 nx1 ny1
+    set die_area [expr {double([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin])}]
+    set share [expr {100.0 * ($nx1 - $nx0) * ($ny1 - $ny0) / $die_area}]
+    set low_share 20.0
+    set high_share 28.0
+    if {$share >= $low_share && $share <= $high_share} {
+      pass notch [format "the notch from (%.1f, %.1f) takes %.1f%% of the bounding box (allowed %.0f to %.0f%%)" \
+        [um $nx0] [um $ny0] $share $low_share $high_share]
+    } else {
+      fail notch [format "the notch takes %.1f%% of the bounding box, allowed %.0f to %.0f%%" $share $low_share $high_share]
+    }
+  }
+  lassign $notch nx0 ny0 nx1 ny1
+  proc overlaps_notch {box} {
+    global nx0 ny0 nx1 ny1
+    return [expr {[$box xMax] > $nx0 && [$box xMin] < $nx1 && [$box yMax] > $ny0 && [$box yMin] < $ny1}]
+  }
+
+  # Nothing placed, no row and no open signal layer inside the notch
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps_notch [$inst getBBox]]} {
+      lappend inside [$inst getName]
+    }
+  }
+  foreach row $rows {
+    if {[overlaps_notch [$row getBBox]]} {
+      lappend inside [$row getName]
+    }
+  }
+  if {[llength $inside] == 0} {
+    pass notch "no cell, handler or row lies in the notch"
+  } else {
+    fail notch "[llength $inside] cells or rows lie in the notch, such as [lrange $inside 0 4]"
+  }
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $nx0 && [$box xMax] >= $nx1 && [$box yMax] >= $ny1 && [um [expr {[$box yMin] - $ny0}]] < 0.1} {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  set open {}
+  for {set level_number 1} {$level_number <= [$top_level getRoutingLevel]} {incr level_number} {
+    set layer [[[ord::get_db] getTech] findRoutingLayer $level_number]
+    if {[lsearch -exact $covered [$layer getName]] < 0} {
+      lappend open [$layer getName]
+    }
+  }
+  if {[llength $open] == 0} {
+    pass notch "routing obstructions cover the notch on every signal layer up to $routing_top"
+  } else {
+    fail notch "the notch has no routing obstruction on [join $open {, }]"
+  }
+
+  # Pins by interface and edge
+  # pl_ on the west edge beside the hub, between H0 and H7. hw_valid,
+  # hw_addr and hw_credit on the notch's west edge, hw_data and hw_be on
+  # its south edge, both within corner_reach of the inside corner. All
+  # other pins on the south edge below H0.
+  set corner_reach 130.0
+  set tolerance [expr {round(0.01 * $dbu)}]
+  set hub_y0 [expr {[dict exists $handlers 0] ? [lindex [handler_box $handlers 0] 3] : [$die yMin]}]
+  set hub_y1 [expr {[dict exists $handlers 7] ? [lindex [handler_box $handlers 7] 1] : [$die yMax]}]
+  set south_x1 [expr {[dict exists $handlers 0] ? [lindex [handler_box $handlers 0] 2] : [$die xMax]}]
+  set counts [dict create]
+  set wrong {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$port getName]
+    set pins [$port getBPins]
+    if {[llength $pins] == 0} {
+      lappend wrong "$name (unplaced)"
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    switch -glob $name {
+      pl_* {
+        set rule "west edge beside the hub"
+        set ok [expr {[$box xMin] <= [$die xMin] && $y >= $hub_y0 && $y <= $hub_y1}]
+      }
+      hw_data* - hw_be* {
+        set rule "notch's south edge"
+        set ok [expr {abs([$box yMax] - $ny0) <= $tolerance && $x >= $nx0 && [um [expr {$x - $nx0}]] <= $corner_reach}]
+      }
+      hw_* {
+        set rule "notch's west edge"
+        set ok [expr {abs([$box xMax] - $nx0) <= $tolerance && $y >= $ny0 && [um [expr {$y - $ny0}]] <= $corner_reach}]
+      }
+      default {
+        set rule "south edge below H0"
+        set ok [expr {[$box yMin] <= [$die yMin] && $x <= $south_x1}]
+      }
+    }
+    dict incr counts $rule
+    if {!$ok} {
+      lappend wrong "$name (not on the $rule)"
+    }
+  }
+  if {[llength $wrong] == 0} {
+    set summary [lmap {rule count} $counts {format "%d on the %s" $count $rule}]
+    pass pins [join $summary ", "]
+  } else {
+    fail pins "[llength $wrong] pins on the wrong edge, such as [lrange $wrong 0 4]"
+  }
 }
 
 puts "Floorplan check: $checked rules checked, $failures failed"

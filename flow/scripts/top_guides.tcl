@@ -1,0 +1,127 @@
+# Placement guides
+
+# Regions steer global placement only. The placer keeps every cell that is
+# not a member out of a region, so the hook after global placement removes
+# them again before repair and legalization. Only registers and clock gates
+# keep their unit's name, and each unit takes the logic in front of its
+# registers along.
+source [file join [file dirname [info script]] top_layout.tcl]
+set block [ord::get_db_block]
+proc top_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Place units by strip
+# The merge stages go by column into the north strip, the distribution
+# registers of columns 1 to 3 into the south strip and the host port to the
+# inside corner. In the hub, the ingress takes the west side, and the hub's
+# distribution registers and merge stage lie between it and the corner, the
+# merge stage right below H7's request pins. Left free, the hub's merge
+# stage moved up into the strip beside H7, and its output bus filled that
+# strip on its way down to the corner.
+lassign $::top_hub hub_x0 hub_y0 hub_x1 hub_y1
+set north_y0 $::top_north_y
+set north_y1 $::top_notch_y
+set half_channel [expr {$::top_channel / 2.0}]
+set corner_reach 45.0
+set corner_x1 [expr {$::top_notch_x + $corner_reach}]
+set column_edges {}
+for {set column 1} {$column < 4} {incr column} {
+  set x0 [expr {$column == 1 ? $corner_x1 : [lindex $::top_column_x $column] - $half_channel}]
+  set x1 [expr {$column == 3 ? $::top_die_width : [lindex $::top_column_x [expr {$column + 1}]] - $half_channel}]
+  lappend column_edges $x0 $x1
+}
+set hub_merge_x0 [expr {$hub_x0 + 0.25 * ($hub_x1 - $hub_x0)}]
+set hub_merge_height 60.0
+set guides [dict create \
+  u_merge_col1 [list [list [lindex $column_edges 0] $north_y0 [lindex $column_edges 1] $north_y1]] \
+  u_merge_col2 [list [list [lindex $column_edges 2] $north_y0 [lindex $column_edges 3] $north_y1]] \
+  u_merge_col3 [list [list [lindex $column_edges 4] $north_y0 [lindex $column_edges 5] $north_y1]] \
+  {u_dist.g_group[1]} [list [list [expr {[lindex $::top_column_x 1] - $half_channel}] 0 $::top_die_width $::top_row1_y]] \
+  u_ingress [list [list $hub_x0 $hub_y0 $hub_merge_x0 $hub_y1]] \
+  {u_dist.g_group[0]} [list [list $hub_merge_x0 $hub_y0 [expr {$hub_x1 - $corner_reach}] [expr {$hub_y1 - $hub_merge_height}]]] \
+  u_merge_hub [list [list $hub_merge_x0 [expr {$hub_y1 - $hub_merge_height}] [expr {$hub_x1 - $corner_reach}] $hub_y1]] \
+  u_host_port [list \
+    [list [expr {$hub_x1 - $corner_reach}] [expr {$north_y1 - $corner_reach}] $hub_x1 $north_y1] \
+    [list $hub_x1 $north_y0 $corner_x1 $north_y1]]]
+
+# Collect each unit's named cells
+set owner [dict create]
+set unit_members [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {unit boxes} $guides {
+    if {[string first "$unit." $name] == 0} {
+      dict lappend unit_members $unit $inst
+      dict set owner [$inst getName] $unit
+      break
+    }
+  }
+}
+
+# Add the logic in front of each register, up to the next register, port
+# or handler
+proc top_is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|TAP)} [$master getName]]}]
+}
+set max_depth 12
+dict for {unit members} $unit_members {
+  set pending {}
+  foreach inst $members {
+    lappend pending [list $inst 0]
+  }
+  set added 0
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] inst depth
+    set pending [lrange $pending 0 end-1]
+    if {$depth >= $max_depth} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        if {![top_is_logic $source] || [dict exists $owner [$source getName]]} {
+          continue
+        }
+        dict set owner [$source getName] $unit
+        dict lappend unit_members $unit $source
+        lappend pending [list $source [expr {$depth + 1}]]
+        incr added
+      }
+    }
+  }
+  dict set cone_sizes $unit $added
+}
+
+# Make one region and group for each unit
+dict for {unit boxes} $guides {
+  set label [regsub -all {[^A-Za-z0-9]+} $unit _]
+  set region [odb::dbRegion_create $block "guide_$label"]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [top_dbu $x0] [top_dbu $y0] [top_dbu $x1] [top_dbu $y1]
+  }
+  set group [odb::dbGroup_create $region "guide_$label"]
+  set members {}
+  if {[dict exists $unit_members $unit]} {
+    set members [dict get $unit_members $unit]
+  }
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set shown [lmap box $boxes {format "(%.1f, %.1f) to (%.1f, %.1f)" {*}$box}]
+  puts [format "Top guide: %-18s %5d cells, %5d of them logic, in %s" $unit [llength $members] \
+    [dict get $cone_sizes $unit] [join $shown ", "]]
+}

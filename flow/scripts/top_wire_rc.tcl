@@ -1,0 +1,8 @@
+# Top wire parasitics
+
+source [file join [file dirname [info script]] wire_rc.tcl]
+
+# The platform gives M8 and M9 no resistance, which stops the grid's drop
+# analysis. These values come from the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
