@@ -2,3 +2,14 @@
 
 # The flow runs on laypnr, which takes OpenROAD's command line and Tcl.
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+# Handler clock tree options
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it, and
+# sign-off holds registers on port paths to 5% of the period (62 ps) from the
+# mean arrival. The bound covers the whole tree. The first two options are
+# the flow's defaults, which CTS_ARGS replaces.
+export HANDLER_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50
+
+# Top clock tree options
+# The same bound as the handler's, for the top's registers on port paths.
+export TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50

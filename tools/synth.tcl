@@ -36,8 +36,10 @@ foreach module [dict get $options blackbox] {
 read_rtl -top $top {*}$boxes {*}[dict get $options rtl]
 link_design $top
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff [dict get $options sdc]
+# Read the functional constraints and any flow-only additions, in order
+foreach sdc [dict get $options sdc] {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # Time the core reset like a data input, for synthesis only
 # A reset input under a delay bound counts as asynchronous here, and the test

@@ -11,5 +11,8 @@ synthesize = gatesyn --run-record $(2)/run.json tools/synth.tcl \
 # Simulation of one bench run: $(call simulate,TOP,FILES,SEED,PLUSARGS)
 simulate = poppy sim --threads $(SIM_THREADS) --top $(1) --seed $(3) $(2) $(4)
 
+# Four-state simulation from an unknown start, one thread: $(RESET_X_SIM) --top TOP -f FILES
+RESET_X_SIM = poppy sim --threads 1
+
 # Tool versions, for the run records
 tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
