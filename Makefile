@@ -13,6 +13,7 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 HANDLER_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/handler/*.sv))
 TOP_RTL := $(HANDLER_RTL) $(sort $(wildcard rtl/top/*.sv))
 HANDLER_SDC_FUNC := flow/constraints/dtu_handler.func.sdc
+HANDLER_SDC_SYNTH := $(HANDLER_SDC_FUNC) flow/constraints/dtu_handler.walk.sdc
 TOP_SDC_FUNC := flow/constraints/dtu_top.func.sdc
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 
@@ -54,7 +55,7 @@ TOP_BLACKBOXES = $(if $(TOP_MACRO_LIBS),,dtu_handler)
 $(HANDLER_SYNTH)/dtu_handler.v: $(HANDLER_RTL) $(CONSTRAINTS) tools/synth.tcl | libs
 	@echo "== dtu_handler: synthesis"
 	@mkdir -p $(@D)
-	$(call synthesize,dtu_handler,$(@D),$(HANDLER_SDC_FUNC),$(HANDLER_RTL),$(SS_CELL_LIBS),$(SS_MACRO_LIBS),) > $(@D)/synth.log 2>&1 \
+	$(call synthesize,dtu_handler,$(@D),"$(HANDLER_SDC_SYNTH)",$(HANDLER_RTL),$(SS_CELL_LIBS),$(SS_MACRO_LIBS),) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/counts.txt
 
@@ -113,6 +114,18 @@ sim:
 	@echo "== simulation of +test=$(TEST) with seed $(SEED)"
 	$(call simulate,dtu_tb,-f tb/bench.f,$(SEED),+test=$(TEST) +seed=$(SEED))
 
+# Four-state reset check of dtu_top from an unknown start, and its trial on
+# a patched copy of the RTL that must fail
+RESET_X_FAULT := tests/faults/reset_x_free.patch
+.PHONY: reset-x reset-x-fault
+reset-x:
+	@echo "== four-state reset simulation of dtu_top"
+	RESET_X_SIM="$(RESET_X_SIM)" BUILD_DIR=$(BUILD_DIR) tests/reset_x/run.sh
+
+reset-x-fault:
+	@echo "== four-state reset simulation on $(RESET_X_FAULT)"
+	RESET_X_SIM="$(RESET_X_SIM)" BUILD_DIR=$(BUILD_DIR) tests/reset_x/run.sh $(RESET_X_FAULT)
+
 .PHONY: versions
 versions:
 	@$(tool_versions)
@@ -123,7 +136,7 @@ clean-synth:
 
 # Layout, floorplan to GDS
 HANDLER_NETLIST := $(HANDLER_SYNTH)/dtu_handler.v
-HANDLER_SDC := $(HANDLER_SDC_FUNC)
+HANDLER_SDC := flow/constraints/dtu_handler.flow.sdc
 TOP_NETLIST := $(TOP_SYNTH)/dtu_top.v
 TOP_SDC := $(TOP_SDC_FUNC)
 include flow/flow.mk

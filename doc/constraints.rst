@@ -12,8 +12,9 @@ handler      ``dtu_handler.func.sdc``     ``dtu_handler.shift.sdc``
 ============ ============================ =============================
 
 Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
-Synthesis and the layout flow read the functional file. Sign-off reads both
-files of a level, one session for each mode and corner.
+Synthesis and the layout flow read the functional file, the handler's with
+the flow-only additions described under Layout flow constraints. Sign-off
+reads both files of a level, one session for each mode and corner.
 
 Each file is ordered the same way: clocks, derates, case analysis, drivers
 and loads, then the port budgets interface by interface, then the
@@ -269,3 +270,50 @@ RTL with ``scan_en`` held at 0.
 The ICG cells take ``scan_en`` on their ``SE`` pin. In ``shift`` that pin is
 1, and OpenSTA then passes no clock edge through the gate, so the gated
 registers of the shift mode are not timed by the flow. Sign-off times them.
+
+Layout flow constraints
+-----------------------
+
+The handler's layout flow does not read ``dtu_handler.func.sdc`` directly.
+It reads ``dtu_handler.flow.sdc``, which sources the functional file and
+changes two things. Synthesis reads the functional file followed by
+``dtu_handler.walk.sdc``. Sign-off reads neither flow file, and every limit
+of the functional and shift files stands as it is.
+
+======================== ==================================== =====================
+File                     Change                               Read by
+======================== ==================================== =====================
+``dtu_handler.flow.sdc`` ``scan_en`` and ``test_mode`` free   layout flow
+``dtu_handler.walk.sdc`` walk step bounded to 1130 ps         synthesis, layout flow
+``dtu_top.flow.sdc``     ``scan_en`` and ``test_mode`` free   top's layout flow
+======================== ==================================== =====================
+
+The case analysis on ``scan_en`` and ``test_mode`` is removed so that the
+flow times the union of both modes. Hold is then repaired on the shift paths
+(``QN`` to the next flop's ``SI``) as well as on the functional ones, at the
+fast corner and with the same hold margin. The shift paths' setup is easy at
+any period, so one flow run closes both modes. Sign-off still sets each
+mode's case analysis and times the shift mode at 10000 ps.
+
+The walk engine must keep at least 100 ps of setup slack at the slow corner
+after placement, on the paths into ``u_walk.block_addr``,
+``u_walk.block_offset``, ``u_walk.row_addr`` and ``u_walk.position``.
+Synthesis and repair aim at zero slack, so these endpoints carry a
+``set_max_delay`` of 1130 ps. With the clock's 38 ps of setup uncertainty,
+which the bound is timed with too, that leaves them 120 ps less than any
+other path. Note that an uncertainty on the walk registers' clock pins would
+not do, because the flow writes its constraints out after every stage and
+drops uncertainties set on pins. The placement stage reports the walk
+step's slack against the functional file alone, without the bound.
+
+The timing views of the hardened handler are written from the functional
+file with its ``set_driving_cell`` lines removed, one corner at a time. A
+driving cell on an input would be counted into every arc of the view, so the
+top would see its paths into the handler later, and their hold better, by
+the delay of that cell.
+
+The top's layout flow imports ``dtu_top.func.sdc`` like synthesis, and its
+floorplan and clock tree hooks then read ``dtu_top.flow.sdc`` on top of it.
+That file sources the functional file and frees the two test ports in the
+same way, so that hold is repaired on the shift paths of the top's chains
+16 to 19 too. It changes no limit of the functional or shift file.

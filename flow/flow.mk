@@ -17,13 +17,12 @@ TOP_SDC ?= $(REPO_DIR)/flow/constraints/dtu_top.func.sdc
 # for resizing after the swap.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
-FLOW_STAGES = floorplan place cts route final abstract
+FLOW_STAGES = floorplan place cts route final
 flow_target_floorplan = floorplan
 flow_target_place = place
 flow_target_cts = cts
 flow_target_route = route
 flow_target_final = finish
-flow_target_abstract = generate_abstract
 
 # Per level: import the netlist and constraints, then run a stage.
 # A new netlist or SDC clears the level's later results, because the flow
@@ -47,7 +46,7 @@ $$($(1)_RESULTS)/1_2_yosys.v: $($(1)_NETLIST)
 	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
 	cp $$< $$@
 
-$$($(1)_RESULTS)/1_2_yosys.sdc: $($(1)_SDC)
+$$($(1)_RESULTS)/1_2_yosys.sdc: $($(1)_SDC) $(filter-out %.shift.sdc,$(wildcard $(REPO_DIR)/flow/constraints/$(2).*.sdc))
 	@echo "== $(2): importing constraints $$<"
 	mkdir -p $$(@D)
 	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
@@ -66,6 +65,37 @@ endef
 $(eval $(call flow_level,HANDLER,dtu_handler,handler))
 $(eval $(call flow_level,TOP,dtu_top,top))
 
+# Handler views for the top
+# Each corner's Liberty view is written in a session of its own, from the
+# functional constraints without their port drivers. The slow session also
+# writes the abstract LEF.
+VIEW_CORNERS = slow typical fast
+view_tag_slow = SS
+view_tag_typical = TT
+view_tag_fast = FF
+PLATFORM_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+view_libs = $(foreach vt,LVT RVT SLVT,\
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_LIB_DIR)/$(macro).lib)
+HANDLER_VIEW_SDC = $(REPO_DIR)/flow/constraints/dtu_handler.func.sdc
+HANDLER_LOGS = $(BUILD_DIR)/dtu_handler/logs/asap7/dtu_handler/base
+
+.PHONY: handler-abstract
+handler-abstract: handler-final
+	@echo "== dtu_handler: timing views and abstract"
+	@$(foreach corner,$(VIEW_CORNERS),\
+	  echo "== dtu_handler: $(corner) corner view" && \
+	  VIEW_DESIGN=dtu_handler VIEW_CORNER=$(corner) VIEW_RESULTS=$(abspath $(HANDLER_RESULTS)) \
+	  VIEW_LIBS="$(call view_libs,$(view_tag_$(corner)))" VIEW_SDC=$(HANDLER_VIEW_SDC) \
+	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/timing_view.tcl \
+	  > $(HANDLER_LOGS)/7_view_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDLER_LOGS)/7_view_$(corner).log; exit 1; };)
+	@grep -h "^Timing view: wrote\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(HANDLER_LOGS)/7_view_$(corner).log)
+
 # Exchange files
 # The router's databases are read back by the open tools as DEF only.
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -80,6 +110,7 @@ TOP_LEFS = $(CELL_LEFS) $(HANDLER_RESULTS)/dtu_handler.lef
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/export_def.tcl
 
 # Layout picture of a level at a stage
+# The picture is rewritten with a palette of 16 colours to keep it small.
 PICTURE_STAGE ?= 3_place
 .PHONY: handler-picture top-picture
 handler-picture: $(HANDLER_RESULTS)/$(PICTURE_STAGE).def
@@ -90,6 +121,7 @@ handler-picture top-picture: %-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_LEFS="$($(call upper,$*)_LEFS)" \
 	  LAYOUT_PNG=$(REPO_DIR)/runs/$(LEVEL_NAME_$*)_$(PICTURE_STAGE).png \
 	  openroad -exit -no_init -no_splash $(REPO_DIR)/flow/scripts/layout_picture.tcl
+	python3 $(REPO_DIR)/flow/scripts/png_palette.py $(REPO_DIR)/runs/$(LEVEL_NAME_$*)_$(PICTURE_STAGE).png 16
 
 upper = $(if $(filter handler,$(1)),HANDLER,TOP)
 LEVEL_NAME_handler = dtu_handler
@@ -117,3 +149,5 @@ floorplan-check-bad:
 	grep -E '^(PASS|FAIL|NOTE)' $(BUILD_DIR)/pd/floorplan_check_bad.log
 	grep -q '^Floorplan check: .* [1-9][0-9]* failed' $(BUILD_DIR)/pd/floorplan_check_bad.log
 	@echo "== the check failed on its rules, as it must"
+
+include $(REPO_DIR)/flow/dtu_top/top.mk

@@ -83,3 +83,9 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n"]
 reason = "in test mode u_reset_sync is bypassed and rst_n resets the registers directly; it is held inactive while the chains shift"
+
+# Reserved and range-checked fill bits
+[[allow]]
+what = "unread_input"
+names = ["fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[127]"]
+reason = "bit 127 of a fill is reserved; with NUM_SLOTS = 8 a slot has 32 entries, and the top refuses any fill whose entry number needs bits 121 to 123, so the handler reads only bits 116 to 120 of the entry field"

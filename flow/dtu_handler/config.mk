@@ -8,9 +8,11 @@ export DESIGN_NICKNAME = dtu_handler
 export PLATFORM = asap7
 
 # Netlist and constraints
+# The layout's constraints read the functional ones from the folder below.
 export SYNTH_NETLIST_FILES = $(HANDLER_NETLIST)
 export SDC_FILE = $(HANDLER_SDC)
 export DTU_SDC_FILE = $(HANDLER_SDC)
+export DTU_CONSTRAINTS_DIR = $(FLOW_DIR)/constraints
 
 # Libraries
 # The first threshold voltage named gives the flops, clock buffers and taps.
@@ -48,12 +50,17 @@ export ECO_AREA_DENSITY = 0.35
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/eco_area.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/place_repair.tcl
 export SCAN_CHAINS = 2
 
 # Clock tree
+# The options bound the tree's skew, and they are the router's own.
+export CTS_ARGS = $(HANDLER_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_detach_macros.tcl
 export POST_CTS_TCL = $(SCRIPT_DIR)/cts_attach_macros.tcl
+export SRAM_CLOCK_REACH = 60
+export SRAM_CLOCK_SETUP_KEEP = 60
 export HOLD_SLACK_MARGIN = 20
 
 # Routing

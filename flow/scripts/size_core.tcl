@@ -1,5 +1,11 @@
 # Core sizing
 
+# Bar the flow's barred cells in this stage too
+# The floorplan stage resizes cells for setup after this hook, and unlike
+# the later stages it sets no bar of its own, so it took over 3,000 weak xp
+# cells into the netlist.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Scan flops replace plain flops after the floorplan, and taps come with the
 # rows. Both are counted here so that the floorplan starts at the target.
 set block [ord::get_db_block]

@@ -1,0 +1,18 @@
+run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,cells,signoff_setup_ps,signoff_hold_ps
+4,dtu_handler,18014,first run on the handler netlist,place,77.1,0,,,,8145,,,
+5,dtu_handler,18014,scan enable tree built by script,place,74.7,0,-2.2,,,,,,
+6,dtu_handler,18014,walk engine area kept sparse,place,90.2,0,-5.1,,,8222,,,
+5c,dtu_handler,18014,clock tree on run 5,cts,31.6,,-14.6,,,,,,
+7,dtu_handler,18335,new netlist as run 6,place,89.4,0,,,,8221,,,
+7c,dtu_handler,18335,clock tree on run 7 and nearest leaf,cts,30.5,,6.2,,,,,,
+8,dtu_handler,18349,flow SDC with free test ports; walk bound; chains by leaf; SRAM one buffer up,final,70.2,0,13.3,7,0,8551,24951,111.1,12.5
+9,dtu_handler,20318,NUM_SLOTS 8; tree skew bounded to 50 ps,cts,32.6,0,20.0,,,,,,
+10,dtu_handler,20318,SRAM clock net chosen by timing,cts,20.8,0,20.0,,,,,,
+11,dtu_handler,20318,run 10 routed with views,final,58.3,0,14.9,3,0,9334,28575,113.3,16.3
+12,dtu_handler,20318,sparse strips in front of SRAM pins (dropped),route,,0,,5,0,,,,
+13,dtu_handler,20318,PLACE_DENSITY 0.54 (dropped),route,,0,,4,0,,,,
+14,dtu_handler,20318,global route adjustment 0.20 on M3 and M5 (dropped),final,46.7,0,,2,0,,,,
+15,dtu_handler,20318,pins kept 6 um from SRAM pin edges (dropped),final,47.9,0,,3,0,,,,
+16,dtu_handler,20318,run 11 with delay cells taken as port buffers in the chain stitch,final,56.1,0,16.4,9,0,9327,28561,95.2,15.7
+17,dtu_handler,20318,run 16 with dense M5 straps over the address queue,final,42.0,0,15.6,5,0,9263,27752,55.5,14.8
+18,dtu_handler,20318,run 17 with the barred cells kept out of the floorplan and placement stages,final,56.3,0,14.0,12,0,9412,28956,145.7,8.1
