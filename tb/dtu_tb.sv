@@ -6,6 +6,7 @@ module dtu_tb;
 
   localparam int ERROR_LIMIT = 20;
   localparam int AHB_WAIT_LIMIT = 40;
+  localparam int NUM_HANDLERS = 8;
 
   logic         clk;
   logic         rst_n;
@@ -792,13 +793,17 @@ module dtu_tb;
   endfunction
 
   // Program slots and messages
-  task automatic program_slot(int slot, slot_t value);
+  task automatic stage_slot(int slot, slot_t value);
     reg_write(12'h100 + 12'(32 * slot), {16'(value.b0), 4'b0, 12'(value.c0)});
     reg_write(12'h104 + 12'(32 * slot), {16'(value.b1), 4'b0, 12'(value.c1)});
     reg_write(12'h108 + 12'(32 * slot), {16'(value.b2), 4'b0, 12'(value.c2)});
     reg_write(12'h10C + 12'(32 * slot), 32'(value.s0));
     reg_write(12'h110 + 12'(32 * slot), 32'(value.s1));
     reg_write(12'h114 + 12'(32 * slot), 32'(value.s2));
+  endtask
+
+  task automatic program_slot(int slot, slot_t value);
+    stage_slot(slot, value);
     reg_write(12'h118 + 12'(32 * slot), rand32());
   endtask
 
@@ -1210,6 +1215,33 @@ module dtu_tb;
         fail($sformatf("no host write of %0d bytes was seen", bytes));
   endtask
 
+  // Stream fills into cleared entries while packets look up slot 2
+  // Packets of one to four beats move the lookups through every phase of
+  // the link's fill pairs. A handler that loses a fill leaves the link
+  // sending single fills from then on, so this runs first after a reset.
+  task automatic stream_fills();
+    note("fills streaming against packet lookups");
+    packet_gap = 14;
+    for (int round = 0; round < 2; round++) begin
+      set_interval(8);
+      for (int slot = 0; slot < 2; slot++)
+        queue_slot_fills(slot);
+      wait_clk(2 * round);
+      for (int index = 0; index < 8; index++)
+        void'(send(0, 2, (longint'(4 + index % 4) << model.interval) + rand_range(0, 3), 64 * (index % 4) + 1));
+      wait_idle();
+      for (int slot = 0; slot < 2; slot++)
+        for (longint position = 0; position < total_bytes(model.slots[slot]); position += 1 << model.interval) begin
+          longint room;
+          room = total_bytes(model.slots[slot]) - position;
+          void'(send(0, slot, position + rand_range(0, room > 200 ? 200 : int'(room) - 1), 1));
+        end
+      wait_idle();
+    end
+    packet_gap = 0;
+    check_errors();
+  endtask
+
   task automatic run_credits_fills();
 
     set_host(3, 0);
@@ -1231,6 +1263,7 @@ module dtu_tb;
     set_message(0, 48'h0000_4000_0000, 0);
     set_message(1, 48'h0000_5000_0000, 0);
     fill_slots(2);
+    stream_fills();
     send_message(0, 0, 20, 300);
     wait_idle();
     probe_credits(1, 1, 0);
@@ -1274,6 +1307,31 @@ module dtu_tb;
       wait_clk(rand_range(0, 4));
     end
     wait_idle();
+
+    // Clear each entry right after its own fill, while the fill register of
+    // every handler still holds its index, and read it on the last handler,
+    // which is the only one free while the others hold blocked packets.
+    note("every entry read after a clear that follows its fill");
+    for (int slot = 3; slot < model.num_slots; slot++)
+      program_slot(slot, make_slot(2, 2, 2, 64, 32, 16, 64, 256, 1024));
+    credit_hold = 1'b1;
+    for (int handler = 0; handler < NUM_HANDLERS - 1; handler++)
+      void'(send(0, 0, 0, 2048));
+    while (send_queue.size() > 0 || sending)
+      @(negedge clk);
+    for (int slot = 0; slot < model.num_slots; slot++)
+      for (int entry = 0; entry < model.entries; entry++) begin
+        fill_queue.push_back(model.make_fill(slot, entry));
+        wait_clk(12);
+        set_interval(model.interval);
+        void'(send(1, slot, (longint'(entry) << model.interval) + rand_range(0, 255), 1));
+        wait_clk(14);
+      end
+    credit_hold = 1'b0;
+    wait_idle();
+    check_errors();
+    queue_slot_fills(1);
+    wait_fills();
 
     note("probe of credits after traffic");
     set_host(1, 0);
@@ -1331,6 +1389,15 @@ module dtu_tb;
     check_errors();
     void'(send(3, 0, 0, 64));
 
+    // Cross two planes before the end, so that the last-plane flag comes from a stepped plane index.
+    program_slot(3, make_slot(2, 2, 6, 16, 8, 24, 32, 200, 1000));
+    queue_slot_fills(3);
+    wait_fills();
+    void'(send(3, 3, 64 + 5, 250));
+    void'(send(3, 3, 3 * 64, 3 * 64 + 10));
+    wait_idle();
+    check_errors();
+
     note("code 5: refused fills");
     word = model.make_fill(0, 0);
     word[123:116] = 8'(model.entries);
@@ -1363,6 +1430,15 @@ module dtu_tb;
     check_errors();
     packet = make_packet(3, 0, 150, 90);
     packet.last_bytes = 20;
+    send_queue.push_back(packet);
+    wait_idle();
+    check_errors();
+
+    // Send 66 beats for a 900-byte header, so that the beats past the 64th must not overwrite the packet's start.
+    packet = make_packet(4, 0, 40, 900);
+    packet.set_beats(66, 64);
+    foreach (packet.payload[index])
+      packet.payload[index] = 8'(rand32());
     send_queue.push_back(packet);
     wait_idle();
     check_errors();
@@ -1409,6 +1485,81 @@ module dtu_tb;
     check_errors();
     fill_slots(1);
     void'(send(3, 0, 0, 10));
+    wait_idle();
+
+    sweep_table();
+  endtask
+
+  // Probe every entry of the table, one packet at a time
+  task automatic probe_table();
+    packet_gap = 14;
+    for (int slot = 0; slot < model.num_slots; slot++)
+      for (int entry = 0; entry < model.entries; entry++)
+        void'(send(3, slot, (longint'(entry) << model.interval) + rand_range(0, 63), 1));
+    wait_idle();
+    packet_gap = 0;
+    check_errors();
+  endtask
+
+  // Check the flag of every table entry
+  // The first pass fills the entries whose bit 1 is clear, so that each
+  // entry differs from its neighbour two away. The two commit passes clear
+  // the slots of odd and then of even parity, so that every slot number
+  // differs in each bit from one cleared and one kept slot.
+  task automatic sweep_table();
+    note("flags of every table entry");
+    for (int slot = 0; slot < model.num_slots; slot++)
+      program_slot(slot, make_slot(8, 8, 1, 40, 24, 56, 64 + slot, 512 - 8 * slot, 0));
+    set_interval(6);
+
+    for (int slot = 0; slot < model.num_slots; slot++)
+      for (int entry = 0; entry < model.entries; entry += 4) begin
+        fill_queue.push_back(model.make_fill(slot, entry));
+        fill_queue.push_back(model.make_fill(slot, entry + 1));
+      end
+    wait_fills();
+    probe_table();
+
+    for (int slot = 0; slot < model.num_slots; slot++)
+      for (int entry = 2; entry < model.entries; entry += 4) begin
+        fill_queue.push_back(model.make_fill(slot, entry));
+        fill_queue.push_back(model.make_fill(slot, entry + 1));
+      end
+    wait_fills();
+    for (int slot = 0; slot < model.num_slots; slot++)
+      if ($countones(slot) % 2 == 1)
+        program_slot(slot, model.slots[slot]);
+    probe_table();
+
+    for (int slot = 0; slot < model.num_slots; slot++)
+      if ($countones(slot) % 2 == 1)
+        queue_slot_fills(slot);
+    wait_fills();
+    for (int slot = 0; slot < model.num_slots; slot++)
+      if ($countones(slot) % 2 == 0)
+        program_slot(slot, model.slots[slot]);
+    probe_table();
+
+    queue_slot_fills(0);
+    wait_fills();
+    check_handlers_free(3, 0, 2048);
+  endtask
+
+  // Check that every handler takes a packet again
+  // The write checks cannot see a handler that never finishes a packet
+  // without writes, so this occupies all of them with host credits held.
+  task automatic check_handlers_free(int msg, int slot, int length);
+    int limit;
+    credit_hold = 1'b1;
+    for (int handler = 0; handler < NUM_HANDLERS; handler++)
+      void'(send(msg, slot, 0, length));
+    limit = NUM_HANDLERS * ((length + 63) / 64 + 8) + 100;
+    for (int cycle = 0; cycle < limit && (send_queue.size() > 0 || sending); cycle++)
+      @(negedge clk);
+    if (send_queue.size() > 0 || sending)
+      fail($sformatf("handlers took only %0d of %0d packets with host credits held", NUM_HANDLERS - 1 - send_queue.size(),
+                     NUM_HANDLERS));
+    credit_hold = 1'b0;
     wait_idle();
   endtask
 
@@ -1637,6 +1788,19 @@ module dtu_tb;
       wait_core_ready();
     end
 
+    // Raise test_mode inside a reset, which must keep every output in reset.
+    note("test_mode raised during rst_n");
+    rst_n = 1'b0;
+    flush_core();
+    wait_clk(4);
+    test_mode = 1'b1;
+    wait_clk(8);
+    test_mode = 1'b0;
+    wait_clk(4);
+    #(0.3 * period_ns);
+    release_core();
+    wait_core_ready();
+
     configure_traffic();
     send_message(5, 0, 60, 300);
     wait_idle();
@@ -1690,6 +1854,28 @@ module dtu_tb;
       wait_idle();
     end
 
+    // Reset the fabric while the core computes a commit of slot 1. The staged
+    // descriptor is the one the slot holds, so the slot is the same whether
+    // the commit took effect or not, and only its flags may have been cleared.
+    note("hresetn during a slot commit");
+    for (int delay = 3; delay < 30; delay += 8) begin
+      stage_slot(1, model.slots[1]);
+      fork
+        raw_access(1'b1, 12'h118 + 12'(32 * 1), rand32(), error, value);
+        begin
+          @(negedge hclk);
+          #(0.41 + delay * hclk_period_ns);
+          fabric_reset_hold(8);
+        end
+      join
+      wait_clk(100);
+      void'(model.commit(1, model.slots[1]));
+      queue_slot_fills(1);
+      wait_fills();
+      void'(send(6, 1, rand_range(0, 200), rand_range(100, 700)));
+      wait_idle();
+    end
+
     note("traffic after the fabric resets");
     send_message(5, 0, 60, 300);
     wait_idle();
@@ -1721,6 +1907,85 @@ module dtu_tb;
       wait_idle(60000);
       check_errors();
     end
+  endtask
+
+  // Put every slot on every handler
+  // With host credits held, each packet keeps its handler busy, so the next
+  // header goes to the next handler. Rotating the slots over the rounds gives
+  // each handler each slot, with counts large enough to set the high index bits.
+  task automatic sweep_handlers();
+    slot_t  value[8];
+    int     span[8];
+    int     slots;
+    longint largest;
+
+    slots = model.num_slots;
+    value[0] = make_slot(100, 3, 2, 6, 9, 0, 5, 1500, -4000);
+    value[1] = make_slot(2, 200, 3, 40, 24, 56, 64, -2048, 500000);
+    value[2] = make_slot(3, 3, 150, 20, 10, 30, 24, 100, 700);
+    value[3] = make_slot(4095, 1, 2, 4, 2, 3, -4, 0, 20000);
+    value[4] = make_slot(16, 8, 4, 64, 64, 0, 64, 1024, 40000);
+    value[5] = make_slot(1, 5, 7, 33, 17, 90, 0, 128, -900);
+    value[6] = make_slot(7, 9, 5, 100, 0, 45, -300, 5000, 100000);
+    value[7] = make_slot(130, 2, 3, 9, 9, 9, 9, 1170, 2340);
+    span = '{700, 1200, 700, 240, 2048, 800, 1500, 1250};
+
+    // program and fill every slot
+    set_host(8, 1);
+    largest = 0;
+    for (int slot = 0; slot < slots; slot++) begin
+      value[slot].s0 += rand_range(-2, 2);
+      value[slot].s1 += 64 * rand_range(-2, 2);
+      program_slot(slot, value[slot]);
+      set_message(24 + slot, rand48(), 0);
+      if (total_bytes(value[slot]) > largest)
+        largest = total_bytes(value[slot]);
+    end
+    set_interval(interval_for(largest));
+    fill_slots(slots);
+    note($sformatf("%0d slots on %0d handlers, interval %0d", slots, NUM_HANDLERS, model.interval));
+
+    // rotate the slots over the handlers
+    for (int round = 0; round < NUM_HANDLERS; round++) begin
+      credit_hold = 1'b1;
+      for (int index = 0; index < NUM_HANDLERS; index++) begin
+        int     slot;
+        int     length;
+        longint total;
+        slot = (index + round) % slots;
+        total = total_bytes(model.slots[slot]);
+        length = (span[slot] < total) ? span[slot] : int'(total);
+        void'(send(24 + slot, slot, rand_range(0, int'(total - length)), length));
+      end
+      while (send_queue.size() > 0 || sending)
+        @(negedge clk);
+      wait_clk(8);
+      credit_hold = 1'b0;
+      wait_idle();
+    end
+    check_errors();
+
+    // Commit slot 5 again after a fill, so that every handler's fill register
+    // still holds the index of an entry whose flag the commit cleared. A probe
+    // of that entry lands on each handler in turn, between blockers on slot 4.
+    note("probe of a cleared entry on every handler");
+    fill_queue.push_back(model.make_fill(5, 0));
+    wait_fills();
+    program_slot(5, model.slots[5]);
+    credit_hold = 1'b1;
+    for (int handler = 0; handler < NUM_HANDLERS; handler++) begin
+      void'(send(29, 5, rand_range(0, 30), rand_range(1, 20)));
+      wait_clk(16);
+      if (handler < NUM_HANDLERS - 1) begin
+        void'(send(28, 4, 0, 2048));
+        while (send_queue.size() > 0 || sending)
+          @(negedge clk);
+      end
+    end
+    wait_clk(8);
+    credit_hold = 1'b0;
+    wait_idle();
+    check_errors();
   endtask
 
   task automatic run_review();
@@ -1811,6 +2076,8 @@ module dtu_tb;
     wait_idle();
     void'(send(21, 0, 0, 12));
     wait_idle();
+
+    sweep_handlers();
   endtask
 
   // Select and start the run
