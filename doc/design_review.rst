@@ -91,7 +91,7 @@ fix only once it passes.
        side's request synchronizer. A core-ready flag makes core registers
        answer ERROR while the core is in reset.
      - ``test=fabric_reset``, ``test=core_reset``, planned: sign-off
-       crossings check
+       crossings check of ``dtu_top``
    * - R9
      - A clock gate blocks a synchronous reset. After power-up or scan
        shift, a skid-buffer valid flag left at 1 sends a write to a random
@@ -99,7 +99,7 @@ fix only once it passes.
      - high
      - Each gate's enable is ORed with its domain's reset in
        ``dtu_clock_gate``.
-     - ``test=reset_both``, planned: four-state reset simulation
+     - ``test=reset_both``, four-state reset simulation (``make reset-x``)
    * - R10
      - Entries and slots had no valid state. An offset beyond the table
        truncates its index and overwrites written bytes, the first packet
@@ -117,8 +117,8 @@ fix only once it passes.
      - high
      - A top strip lies above H7, which is placed MX. The notch is
        470 x 140 um, 23.5% of the box.
-     - planned: floorplan check (CI), top global route: overflow and
-       congestion map
+     - floorplan check (``make top-check``), top global route: overflow
+       and congestion map (still overflows, see below)
    * - R12
      - The merge crossed the inside corner twice. Column 1's bus went west
        into the hub and 625 host outputs came back east through the same
@@ -126,13 +126,15 @@ fix only once it passes.
      - high
      - The hub merges H0 and H7 and sends one bus east. The final merge and
        the host port sit at the corner under the ``hw_`` pins.
-     - planned: top global route: overflow and congestion map
+     - top global route: overflow and congestion map. Not yet shown: the
+       trial route of the placed top still overflows at the inside corner.
    * - R13
      - A 30 um south strip carried 900 signals on 1,093 tracks of M4 and M6,
        82%, over capacity after derating.
      - medium
      - The south strip is 45 um, 1,640 tracks, 55% used.
-     - planned: top global route: overflow and congestion map
+     - top global route: overflow and congestion map. Not yet shown: the
+       trial route still overflows, on M7 over H0 among other places.
    * - R14
      - The locked cell ceilings of twice the estimates, with sign-off's
        factor of 1.5, allow three times the estimate.
@@ -141,7 +143,7 @@ fix only once it passes.
        them by half, and the ceiling only stops runaway growth.
        ``NUM_SLOTS`` is set to bring the handler nearest 24,000 cells, and
        both levels are reported against 24,000, 17,000 and 209,000 cells.
-     - planned: cell count report in runs/cells.rst
+     - cell count report in runs/cells.rst
    * - S1
      - The block lengths of levels 1 and 2 were not defined, so counts 2, 2,
        1 and lengths 8, 3, 1 could give 32 bytes or 20. A zero ``b0``, or
@@ -165,7 +167,7 @@ fix only once it passes.
        ``RESYNC`` = 1). The minimum resets are 16 ``clk`` and 8 ``hclk``
        cycles, 20 ns each.
      - ``test=reset_both``, ``test=fabric_reset``, planned: sign-off
-       crossings check
+       crossings check of ``dtu_top``
    * - S3
      - With carry strides the next row starts at block + D1 only from a
        row's last block. The ECO's skip of a zero tail (``c0`` = 4,
