@@ -54,3 +54,30 @@ path from one handler's ``req_valid`` through the merge stage's arbiter to
 another handler's ``req_ready``, a combinational path that the handler port
 budgets leave no time for. The timing constraints document explains this
 under Handler port budgets.
+
+Eight slots
+-----------
+
+``NUM_SLOTS`` was then set to bring the handler nearest its plan. A trial
+synthesis of the handler at commit ``f8e095d`` gave 18,385 cells with four
+slots, 19,147 with six and 20,195 with eight, so the module default
+became 8 (commit ``dd36da1``). The counts below are from ``make
+synth-handler synth-top`` on the RTL of that commit, the top with the
+routed handler's timing view. They are the synthesized netlists that
+sign-off's size check reads.
+
+========= ======== ====== ====== ======== ======== ====== ====== ======
+Level     Cells    Logic  Flops  Macros   Plan     LVT    RVT    SLVT
+========= ======== ====== ====== ======== ======== ====== ====== ======
+handler   20,318   13,552 6,758  4 SRAMs  24,000   960    18,897 457
+top       39,278   23,496 15,768 8 blocks 17,000   251    38,845 174
+total     201,814                         209,000
+========= ======== ====== ====== ======== ======== ====== ====== ======
+
+The total is the top's cells other than the eight handler instances plus
+eight handlers. The handler is 15% under its plan and the top 2.3 times
+over it, for the reasons given above. Both stay under sign-off's ceiling
+(1.5 times the locked 48,000 and 34,000), and the total under its plan.
+After layout the handler has 28,956 placed cells (run 18, with scan, clock
+tree, hold buffers and taps left out of the count as sign-off counts them)
+and the top 82,828 cells with taps (run 14 of the top).
