@@ -78,6 +78,6 @@ The total is the top's cells other than the eight handler instances plus
 eight handlers. The handler is 15% under its plan and the top 2.3 times
 over it, for the reasons given above. Both stay under sign-off's ceiling
 (1.5 times the locked 48,000 and 34,000), and the total under its plan.
-After layout the handler has 28,956 placed cells (run 18, with scan, clock
-tree, hold buffers and taps left out of the count as sign-off counts them)
+After layout the handler has 28,956 placed cells (run 18, scan flops, clock tree and hold buffers included, taps and fill
+left out, as sign-off counts them)
 and the top 82,828 cells with taps (run 14 of the top).
