@@ -16,3 +16,9 @@ RESET_X_SIM = poppy sim --threads 1
 
 # Tool versions, for the run records
 tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# Walk step equivalence: $(call walk_equiv,WORK_DIR)
+walk_equiv = tools/walk_equiv.sh $(1)
+
+# Placed netlist against the RTL: $(call netlist_equiv,TOP,ODB,STAGES,WORK_DIR,LIBS,RTL)
+netlist_equiv = tools/netlist_equiv.sh $(1) $(2) $(3) $(4) $(5) -- $(6)
