@@ -1,0 +1,47 @@
+Handler sign-off
+================
+
+The whole sign-off command ran twice on the handler's layout of run 18
+(``NUM_SLOTS`` = 8, commit ``9324e3a``), with the testbench of commit
+``c3c9d16``.
+
+The first run ended SIGNOFF OPEN. Every check passed except ``structure``,
+which found four unread inputs, ``fill_data[121]`` to ``[123]`` and
+``fill_data[127]``. Bit 127 of a fill is reserved. With eight slots a slot
+has 32 entries, and the top refuses every fill whose entry number needs
+bits 121 to 123, so the handler reads only bits 116 to 120 of the entry
+field. The inputs are now listed under ``[[allow]]`` in the handler's
+sign-off configuration with that reason, and the pending row was removed.
+
+The second run, on the same layout, passed::
+
+    PASS  slack        42 of 42 items passed, 82 s
+    PASS  lvs          7 of 7 items passed, 118 s
+    PASS  routing      6 of 6 items passed, 126 s
+    PASS  drc          3 of 3 items passed, 403 s
+    PASS  gatesim      24 of 24 items passed, 500 s
+    PASS  mutants      2 of 2 items passed, 580 s
+    PASS  ir           2 of 2 items passed, 629 s
+    figures: bench_host_write_gbps=51.2 synth_cells=20314 die_area_um2=17752
+      power_mw=22.272 period_ns=1.25 setup_slack_ns=0.14568 hold_slack_ns=0.008055
+    SIGNOFF PASS dtu_handler: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults
+
+================================ ============ ==========
+Figure                           Limit        Run 18
+================================ ============ ==========
+setup slack, func, SS            >= 0         +145.7 ps
+hold slack, func, FF             >= 0         +8.1 ps
+setup slack, shift, SS           >= 0         +4.51 ns
+port skew                        <= 62.5 ps   28.3 ps
+clock slew at typical            <= 60 ps     26.1 ps
+static IR drop                   <= 1%        0.30%
+power on the workload            none         22.3 mW
+utilization                      none         56.5%
+die                              none         154.9 x 114.6 um
+================================ ============ ==========
+
+The DRC deck ran on 39 of the die's 192 windows, as sign-off chooses for a
+die of this size; the other windows were not checked. Antenna rules do not
+exist for ASAP7, so that check is not applicable. Hold at the input ports
+has the least margin (8 ps at FF on ``pkt_data[476]``).
