@@ -198,7 +198,8 @@ fix only once it passes.
        about 12 GB/s (estimate) instead of 51.2 GB/s.
      - high
      - A seek step passes one block, a whole row from its start or a whole
-       plane from its start, using the byte counts computed at commit. The
-       example then seeks at most 64 + 31 steps. Software factors long
-       vectors with ``c0`` near 64.
+       plane from its start, using the byte counts computed at commit. With
+       eight slots the example takes a 256 KiB interval and then seeks at
+       most 63 steps, each a whole row. Software factors long vectors with
+       ``c0`` near 64.
      - ``test=workload``, ``test=ckpt_skip``

@@ -216,7 +216,7 @@ before you send packets that need them.
 Checkpoint entries
 ~~~~~~~~~~~~~~~~~~
 
-With ``NUM_SLOTS`` = 4 each slot has 64 entries, so one slot covers packed
+With ``NUM_SLOTS`` = 8 each slot has 32 entries, so one slot covers packed
 offsets below 64 times the interval. Choose the smallest interval that
 covers your largest message. Entry ``k`` describes the walk at packed
 position ``k`` times the interval: the block that holds that byte, its start
@@ -247,12 +247,11 @@ Level     Count   Block length  Stride
 2         32      64            524,288
 ========= ======= ============= ==================
 
-A row then holds 4,096 bytes and a plane 262,144. With ``INTERVAL`` = 17
-(128 KiB) the message needs all 64 entries, and each entry falls at a row
-start. Entry ``k`` lies in plane ``p`` (``k / 2`` rounded down) at row ``r``
-(0 for even ``k``, 32 for odd ``k``). Its block and row offsets are both
-``p * 524,288 + r * 8,192``, the bytes left are 64, and the indices are 0,
-``r`` and ``p``. A packet's seek then takes at most 64 + 31 steps.
+A row then holds 4,096 bytes and a plane 262,144. With ``INTERVAL`` = 18
+(256 KiB) the message needs all 32 entries, and entry ``k`` falls at the
+start of plane ``k``. Its block and row offsets are both ``k * 524,288``,
+the bytes left are 64, and the indices are 0, 0 and ``k``. A packet's seek
+then takes at most 63 steps, each a whole row.
 
 Factored as 2,048 x 64 x 1 instead, each interval would hold a single row,
 and a seek could need 2,047 block steps. In a stream of 4 KiB packets a

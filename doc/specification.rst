@@ -17,7 +17,7 @@ place the block in a chip.
 Normal operation
 ----------------
 
-Software programs up to ``NUM_SLOTS`` descriptor slots (planned 4) over
+Software programs up to ``NUM_SLOTS`` descriptor slots (eight in this design) over
 AHB-Lite. A slot describes a three-level datatype by a count, a block length
 and a signed stride for each level. The commit of a slot crosses to the core
 clock, where a sequential multiplier computes the slot's derived values (the
@@ -153,7 +153,7 @@ Memories
 
 The two payload SRAMs hold the low and high 32 bytes of each beat, so 64
 words hold the 64 beats of a 4,096-byte packet. The checkpoint table is
-indexed by slot and entry, and with ``NUM_SLOTS`` = 4 each slot has 64
+indexed by slot and entry, and with ``NUM_SLOTS`` = 8 each slot has 32
 entries. An entry uses 116 of the 128 bits. Its valid flag is a flop beside
 the SRAM, because flags are cleared in bulk by a commit or an interval
 write. An address-queue entry is
@@ -274,15 +274,18 @@ or a whole plane from the plane's start.
 
 Seeking by rows and planes bounds the seek for long vectors. An 8 MiB
 message of 131,072 aligned 64-byte blocks, factored as 64 x 64 x 32 with an
-interval of 128 KiB, seeks at most 64 + 31 steps from an entry (a partial
-row of blocks and at most 31 whole rows). One block a step, as first planned,
-needed up to 2,047 steps. Software should therefore factor long vectors over
+interval of 256 KiB (one entry a plane, 32 entries at eight slots), seeks
+at most 63 steps from an entry, all of them whole rows. One block a step, as
+first planned, needed up to 4,095 steps. Software should therefore factor long vectors over
 the three levels with ``c0`` near 64. The integration notes give an example.
 
 The serial form of the step (innermost zero detect, level select, stride
 select, one add) stays in the repository as the reference. It is proven
-equal to the restructured form at the handler's ports, and both are timed
-for the hand-off note on the restructuring. The walk step must keep at least
+equal to the restructured form at the walk unit's ports, under the rules
+that the handler gives the walk (the slot copy is held while a walk runs,
+the outputs are read only with a write, and every entry's indices lie below
+their counts). No proof exists at the handler's ports yet. Both forms are
+timed for the hand-off note on the restructuring. The walk step must keep at least
 100 ps of setup slack at SS after placement, because the ECO adds its
 zero-length skip to this path.
 
@@ -603,7 +606,8 @@ whole       209,000          48,500        32 SRAMs
 =========== ================ ============= ================== ==========================
 
 ``NUM_SLOTS`` is set after the first synthesis to bring the handler nearest
-24,000 cells. The locked cell ceilings are twice the estimates.
+24,000 cells. Eight slots came nearest, with 20,318 cells (an estimate
+before layout; see the cell count record). The locked cell ceilings are twice the estimates.
 
 SLVT cells may make up at most 35% of the cells of each level, which is
 8,400 in a handler and 5,950 at the top at the estimated counts. LVT is not
