@@ -140,3 +140,61 @@ HANDLER_SDC := flow/constraints/dtu_handler.flow.sdc
 TOP_NETLIST := $(TOP_SYNTH)/dtu_top.v
 TOP_SDC := $(TOP_SDC_FUNC)
 include flow/flow.mk
+
+# Walk step: serial form against the restructured one
+.PHONY: walk-equiv
+walk-equiv:
+	@echo "== walk: serial against restructured"
+	$(call walk_equiv,$(BUILD_DIR)/walk_equiv)
+
+# Placed-design check
+# Every endpoint constrained, every constraint matching an object, macros
+# legal and every supply pin connected. The bad constraints are made from
+# the real ones, so the check is seen to fail on each rule it can.
+PLACED_CHECK = openroad -exit -no_init -no_splash flow/checks/placed_check.tcl
+HANDLER_PLACED_DEF = $(HANDLER_RESULTS)/3_place.def
+CHECK_ENV = CHECK_LEVEL=dtu_handler CHECK_DEF=$(HANDLER_PLACED_DEF) CHECK_LEFS="$(HANDLER_LEFS)" \
+  CHECK_LIBS="$(SS_CELL_LIBS) $(SS_MACRO_LIBS)"
+
+.PHONY: handler-placed-check handler-placed-check-bad
+handler-placed-check: $(HANDLER_PLACED_DEF) | libs
+	@echo "== dtu_handler: placed-design check"
+	$(CHECK_ENV) CHECK_SDC=$(HANDLER_SDC_FUNC) $(PLACED_CHECK)
+
+handler-placed-check-bad: $(HANDLER_PLACED_DEF) | libs
+	@echo "== dtu_handler: placed-design check on bad constraints, which must fail"
+	@mkdir -p $(BUILD_DIR)/ci
+	grep -v 'north_out$$' $(HANDLER_SDC_FUNC) > $(BUILD_DIR)/ci/no_output_delay.sdc
+	{ cat $(HANDLER_SDC_FUNC); echo 'set_input_delay -clock clk 100 [get_ports no_such_port]'; } > $(BUILD_DIR)/ci/unmatched.sdc
+	! $(CHECK_ENV) CHECK_SDC=$(BUILD_DIR)/ci/no_output_delay.sdc $(PLACED_CHECK) > $(BUILD_DIR)/ci/no_output_delay.log 2>&1
+	grep '^FAIL endpoints' $(BUILD_DIR)/ci/no_output_delay.log
+	! $(CHECK_ENV) CHECK_SDC=$(BUILD_DIR)/ci/unmatched.sdc $(PLACED_CHECK) > $(BUILD_DIR)/ci/unmatched.log 2>&1
+	grep '^FAIL sdc' $(BUILD_DIR)/ci/unmatched.log
+	@echo "== the check failed on both bad inputs, as it must"
+
+# Placed netlist against the RTL
+.PHONY: handler-equiv
+handler-equiv: handler-place | libs
+	@echo "== dtu_handler: placed netlist against the RTL"
+	$(call netlist_equiv,dtu_handler,$(HANDLER_RESULTS)/3_place.odb,$(HANDLER_SYNTH)/stages,\
+	  $(BUILD_DIR)/ci/equiv-handler,$(SS_CELL_LIBS) $(SS_MACRO_LIBS),$(HANDLER_RTL))
+
+# Early sign-off on the placed handler
+.PHONY: early-handler-placed
+early-handler-placed: $(HANDLER_PLACED_DEF)
+	@echo "== dtu_handler: early sign-off on the placed layout"
+	$(SIGNOFF) signoff/dtu_handler.toml --early $< --out $(BUILD_DIR)/signoff-early/dtu_handler-placed
+
+# Continuous integration
+# Function checks of both levels, the handler through placement with its
+# checks, equivalence of the placed netlist, early sign-off of both levels
+# and the floorplan checks.
+.PHONY: ci ci-function
+ci-function:
+	@echo "== function checks of both levels"
+	$(SIGNOFF) signoff/dtu_handler.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function-handler
+	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function-top
+
+ci: ci-function handler-place handler-placed-check handler-placed-check-bad handler-equiv \
+  early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
+	@echo "== CI passed"

@@ -115,3 +115,7 @@ while {[llength $sinks] > $max_fanout} {
   incr level
 }
 puts "Scan enable tree: $inserted buffers in $level levels, [llength $sinks] loads on [$root getName]"
+
+# Connect the new buffers to the grid
+# The power grid was built before these cells existed.
+global_connect
