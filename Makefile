@@ -198,3 +198,32 @@ ci-function:
 ci: ci-function handler-place handler-placed-check handler-placed-check-bad handler-equiv \
   early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
 	@echo "== CI passed"
+
+# Scan shift of the routed handler, and its trials on damaged chains
+SCAN_SHIFT = SCAN_SIM="$(call simulate,scan_shift_tb,,1,)" BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh
+.PHONY: handler-scan-shift handler-scan-shift-fault
+handler-scan-shift:
+	@echo "== dtu_handler: scan shift simulation of the routed netlist"
+	$(SCAN_SHIFT)
+
+handler-scan-shift-fault:
+	@echo "== dtu_handler: scan shift on damaged chains, which must fail"
+	$(SCAN_SHIFT) --fault cut
+	$(SCAN_SHIFT) --fault swap
+
+# SLVT share of the routed handler, and its trial at a 1% limit
+VT_SHARE = python3 flow/checks/vt_share.py
+.PHONY: handler-vt-share handler-vt-share-bad
+handler-vt-share:
+	@echo "== dtu_handler: SLVT share"
+	$(VT_SHARE) $(HANDLER_RESULTS)/6_final.def
+
+handler-vt-share-bad:
+	@echo "== dtu_handler: SLVT share at a 1% limit, which must fail"
+	@mkdir -p $(BUILD_DIR)/ci
+	! $(VT_SHARE) --limit 1 $(HANDLER_RESULTS)/6_final.def > $(BUILD_DIR)/ci/vt_share_bad.log
+	grep '^vt_share: FAIL SLVT share' $(BUILD_DIR)/ci/vt_share_bad.log
+
+# The handler's own checks on its routed layout
+.PHONY: handler-own-checks
+handler-own-checks: handler-scan-shift handler-scan-shift-fault handler-vt-share handler-vt-share-bad
