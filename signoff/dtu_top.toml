@@ -77,7 +77,14 @@ reason = "rst_n asserts asynchronously and reaches the core reset synchronizer u
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-reason = "the fabric releases hresetn synchronously to hclk and the AHB-Lite slave takes it directly as a synchronous reset; in clk it only clears the request synchronizer, whose two resynchronizing flops it does not reach"
+to = ["u_cfg_cdc.u_request_sync.*", "u_cfg_cdc.u_ack_sync.*"]
+reason = "hresetn clears the request synchronizer in clk and the acknowledge synchronizer in hclk asynchronously; the request synchronizer's two resynchronizing flops are out of its reach"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.*", "u_cfg_cdc.*"]
+reason = "the fabric releases hresetn synchronously to hclk, as AHB-Lite requires, and the SDC times it as an hclk input; the AHB-Lite slave and the hclk side of the crossing take it as a synchronous reset, so only its assertion is asynchronous, and that resets them at the next hclk edge"
 
 [[crossing]]
 scheme = "other"
