@@ -32,10 +32,11 @@ lists the unread fill bits, the top's placement on commit `fa86946`, the RTL of 
 | Host write throughput | >= 51.2 GB/s | 51.20 GB/s | | `test=workload` on RTL |
 | First write after last beat | <= 15 + n cycles | 11 + n worst | | `test=ckpt_skip` on RTL |
 | Static IR drop | 1% handler, 2% top | 0.30% | not run | sign-off of handler run 18 |
-| SLVT share | <= 35% | 2.2% | 0.4% | synthesis, `runs/cells.rst` |
+| SLVT share | <= 35% | 1.46% routed | 0.4% synthesized | `make handler-vt-share`; top: `runs/cells.rst` |
 | Cells | 24,000 / 17,000 / 209,000 | 20,318 | 39,278 | total 201,814, `runs/cells.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | 28, 18 | 28, 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | `signoff --only coverage` |
+| Scan shift through every chain | every bit | 2 chains of 3,378 flops, 0 mismatches | not built | `make handler-scan-shift` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | global route overflows by 37,570 | handler run 18; top run 14 |
 
 Closed:
@@ -44,11 +45,13 @@ Closed:
 - RTL of both levels, the reference model and the twelve-run testbench, which passes on both levels' sign-off `bench` check (`make bench`).
 - The handler partition from synthesis to GDS with its LEF and per-corner Liberty views, signed off (SIGNOFF PASS, 28 checks passed, 6 not applicable).
 - The top level's floorplan and placement: L-shaped outline with a 23.5% notch, eight handlers, strips and hub as planned.
-- Four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, placed-netlist equivalence with the RTL.
+- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`). The placed handler's netlist is proved equal to the RTL in CI.
 
 Open:
 
-- The top level: global routing overflows (37,570 edges, on M7 over H0 and at the inside corner), and the clock tree, scan chains 16 to 19, routing, GDS and sign-off of the top are not built. The top's crossings check has not run.
+- The top level: global routing overflows, and routing, GDS and sign-off of the top are not built; see `runs/dtu_top_route.rst`. Every check that needs its layout stands in `signoff/pending`.
+- The top's crossings check fails on `rst_n`: synthesis builds the test-mode bypass of the core reset synchronizer with a redundant term that wires `rst_n` past it (`runs/dtu_top_crossings.rst`).
+- Flat timing across the hierarchy and the summed IR drop of both levels are not run, since the top has no routed layout.
 - The walk step's two forms are proved equal at the walk unit's ports (k-induction on z3 under the handler's three rules, with the equivalence checker proving the netlist against its RTL), not at the handler's ports: with the checkpoint data free at the SRAM pins, an entry whose index is not below its count makes the two forms write differently. The specification forbids such entries.
 - Hold at the handler's input ports has 8 ps of margin at sign-off.
 - The ECO revision is not built. Its rule is in the plan.
@@ -80,6 +83,8 @@ SIGNOFF PASS counts as signed off.
 | `make handler-place`, `handler-cts`, `handler-route`, `handler-final`, `handler-abstract` | the handler's layout stages and its views for the top |
 | `make top-floorplan top-place top-global-route` | the top level's layout stages |
 | `make bench` | the testbench through the sign-off command on the RTL |
+| `make walk-equiv` | the walk step's serial form against its restructured form |
+| `make handler-own-checks` | scan shift simulation and SLVT share of the routed handler, with their bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
 `build/` holds every result and is never committed.
