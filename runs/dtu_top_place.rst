@@ -295,3 +295,6 @@ Not done or not checked
   repair, with 44.9 ps to spare.
 * The router's congestion report lists at most 20,000 entries, so the maps
   of runs with more overflow show only part of it.
+
+The work on these points goes on in the record Top-level congestion, clock
+tree and routing, from run 15 on.

@@ -16,3 +16,5 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 16,dtu_handler,20318,run 11 with delay cells taken as port buffers in the chain stitch,final,56.1,0,16.4,9,0,9327,28561,95.2,15.7
 17,dtu_handler,20318,run 16 with dense M5 straps over the address queue,final,42.0,0,15.6,5,0,9263,27752,55.5,14.8
 18,dtu_handler,20318,run 17 with the barred cells kept out of the floorplan and placement stages,final,56.3,0,14.0,12,0,9412,28956,145.7,8.1
+24,dtu_top,39278,top run 21 again with the slave and its crossing guided below H0,route,-153.9,-1083.1,10.0,,16281,11723,78643,-66.7,-7.3
+25,dtu_top,39278,slave keeps its slot multiplexer; buffers below H0 request pins and on ports that meet logic,grt,-134.5,-1187.0,10.0,6587,,,,,

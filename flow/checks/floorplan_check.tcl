@@ -369,9 +369,9 @@ if {$level eq "dtu_handler" && $scan_flops > 0} {
 }
 
 # Top handlers
-# H0 to H6 keep their request pins north, toward the channel or the north
-# strip. H7 is mirrored, so its requests face the hub below it and its
-# payload pins the top strip above it.
+# H1 to H6 keep their request pins north, toward the channel or the north
+# strip. H0 and H7 are mirrored, so that H0's payload pins face the hub
+# above it and H7's requests the hub below it.
 if {$level eq "dtu_top"} {
   set handlers [dict create]
   foreach inst $macros {
@@ -386,13 +386,13 @@ if {$level eq "dtu_top"} {
   }
   set wrong {}
   dict for {index inst} $handlers {
-    set expected [expr {$index == 7 ? "MX" : "R0"}]
+    set expected [expr {$index in {0 7} ? "MX" : "R0"}]
     if {[$inst getOrient] ne $expected} {
       lappend wrong "[$inst getName] [$inst getOrient], not $expected"
     }
   }
   if {[llength $wrong] == 0} {
-    pass handlers "H0 to H6 placed R0 and H7 placed MX"
+    pass handlers "H1 to H6 placed R0, H0 and H7 placed MX"
   } else {
     fail handlers "orientations: [join $wrong {, }]"
   }

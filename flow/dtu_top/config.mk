@@ -9,9 +9,12 @@ export DESIGN_NICKNAME = dtu_top
 export PLATFORM = asap7
 
 # Netlist and constraints
+# The floorplan hook and the clock tree hook read the layout's own
+# constraints, which leave the test ports free.
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
-export DTU_SDC_FILE = $(TOP_SDC)
+export DTU_CONSTRAINTS_DIR = $(FLOW_DIR)/constraints
+export DTU_SDC_FILE = $(FLOW_DIR)/constraints/dtu_top.flow.sdc
 
 # Handler views
 # The handler flow's own abstract and slow view are taken once both exist.
@@ -23,9 +26,11 @@ HANDLER_VIEWS = $(wildcard $(HANDLER_BASE)/dtu_handler.lef $(HANDLER_BASE)/dtu_h
 HANDLER_VIEW_DIR ?= $(if $(word 2,$(HANDLER_VIEWS)),$(HANDLER_BASE),$(BUILD_ROOT)/top_pd)
 export ADDITIONAL_LEFS = $(HANDLER_VIEW_DIR)/dtu_handler.lef
 export ADDITIONAL_LIBS = $(HANDLER_VIEW_DIR)/dtu_handler_slow.lib
+export ADDITIONAL_GDS = $(firstword $(wildcard $(HANDLER_VIEW_DIR)/dtu_handler.gds $(HANDLER_VIEW_DIR)/6_final.gds))
 export ASAP7_USE_VT = LVT RVT SLVT
-export CORNERS = slow
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HANDLER_VIEW_DIR)/dtu_handler_fast.lib
 export LAYER_PARASITICS_FILE = $(SCRIPT_DIR)/top_wire_rc.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -40,12 +45,14 @@ export POST_FLOORPLAN_TCL = $(SCRIPT_DIR)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPT_DIR)/top_handlers.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(SCRIPT_DIR)/top_pdn.tcl
+export POST_PDN_TCL = $(SCRIPT_DIR)/top_pdn_trim.tcl
 
 # Placement
 # The guides hold units in their strips during global placement only.
 # Cells added there would join no guide and be pushed out of the strips, so
-# the placer keeps the netlist as it is, ports get no buffers of their own,
-# and repair buffers the long wires once the guides are gone.
+# the placer keeps the netlist as it is, ports get no buffers from the flow,
+# and repair buffers the long wires once the guides are gone. The hook after
+# global placement puts a buffer on each port that meets logic.
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/top_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/top_post_place.tcl
@@ -55,9 +62,24 @@ export POST_RESIZE_TCL = $(SCRIPT_DIR)/top_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/top_post_detail_place.tcl
 
 # Clock tree
-export HOLD_SLACK_MARGIN = 20
+# The tree's options are the router's own. Repair waits for the hook, which
+# restitches the chains leaf by leaf and reads the constraints again.
+export CTS_ARGS = $(TOP_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SCRIPT_DIR)/top_post_cts.tcl
+# Hold is repaired to 10 ps above the constraints' own 8 ps of uncertainty.
+# A margin of 20 ps put two buffers on nearly every shift path and payload
+# input, 10,000 in all, into strips that routing needs.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# Global routing may end with overflow, so that detailed routing still
+# gets its try and the reports are written.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair after global routing is left out. Reading the routes' detours as
+# long wires, it put 50,000 buffers into the strips, and the overflow grew
+# from 23,000 to 167,000 tracks. Timing is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

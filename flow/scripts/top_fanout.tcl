@@ -5,22 +5,25 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster "BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
-set buffer_y [expr {round(($::top_row1_y - 2.0) * $dbu)}]
+set south_buffer_y [expr {round(($::top_row1_y - 2.0) * $dbu)}]
+
+proc top_place_kept {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
 
 # Find the nets that reach handlers of more than one column
 # Each distribution register in the south strip drives one pin on each of
-# H1 to H6, and the resets, scan enable and test mode reach them all too.
+# H1 to H6, and the core reset reaches them all too. Nets from ports, such
+# as scan_en and test_mode, get their own trees.
 # Left to itself, repair chains the second row's three pins along the
-# channel between the rows, and 800 such chains fill that channel. One
-# buffer per column, in the south strip below the column's first handler,
-# makes every column's pair of pins a branch of its own, which climbs over
-# the first row on M7. The buffers are kept from repair, which would
-# otherwise merge them again. The registers drive the pins through their
-# output inverters, so a net is found by its loads. Clock nets are left to
-# the clock tree.
+# channel between the rows, and 800 such chains fill that channel. The
+# registers drive the pins through their output inverters, so a net is
+# found by its loads. Clock nets are left to the clock tree.
 set nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
   }
   set columns [dict create]
@@ -42,13 +45,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Give each column its own buffer below the column
+# Give each column its own branch
+# A buffer in the south strip below each column drives the column's two
+# pins, which then climb straight over the first row on M7. The buffer is
+# kept from repair, which would merge the branches again, and so is the
+# branch itself. Repair split the long branch with slew buffers, which can
+# only stand in the channel between the rows, and their jogs along it filled
+# the channel. A buffer of the branch's own in that channel did the same.
+set column_master [$db findMaster "BUFx6f_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
 set count 0
 foreach entry $nets {
   lassign $entry net columns
   dict for {column iterms} $columns {
     set name "dist_column${column}_$count"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $column_master $name]
     set branch [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
@@ -59,31 +69,38 @@ foreach entry $nets {
       lassign [$iterm getAvgXY] found x y
       lappend pin_x $x
     }
-    $buffer setLocation [tcl::mathfunc::min {*}$pin_x] $buffer_y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    top_place_kept $buffer [tcl::mathfunc::min {*}$pin_x] $south_buffer_y
+    $branch setDoNotTouch 1
     incr count
   }
 }
 puts "Column buffers: $count buffers on [llength $nets] broadcast nets"
 
-# Repeaters for the buses from the hub to the south strip
-# The dispatch bus from the hub to the south distribution registers took
-# the channel beside H0 and filled it. A pair of repeaters on each such
-# net, one at the hub's south edge and one in the south strip straight
-# below, makes it cross H0 on M7. The pairs are spread over H0's width.
+# Find the nets that cross H0 between the hub and the south strip
+# The dispatch bus runs from the hub down to the distribution registers east
+# of H0, and the fill runs from the fill link below H0 up to the hub's copy.
+# Left free, both took the channel beside H0 and filled it. A pair of
+# repeaters on each such net, one at the hub's south edge and one in the
+# south strip straight below, makes it cross H0 on M7.
 lassign $::top_hub hub_x0 hub_y0 hub_x1 hub_y1
 set hub_x1_dbu [expr {round($hub_x1 * $dbu)}]
 set hub_y0_dbu [expr {round($hub_y0 * $dbu)}]
 set hub_y1_dbu [expr {round($hub_y1 * $dbu)}]
 set south_y1_dbu [expr {round($::top_row1_y * $dbu)}]
+set hub_box [list $hub_x1_dbu $hub_y0_dbu $hub_y1_dbu]
+proc top_in_hub {x y box} {
+  lassign $box x1 y0 y1
+  return [expr {$x < $x1 && $y >= $y0 && $y < $y1}]
+}
 set crossing {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
   }
   set driver "NULL"
+  set driver_place ""
   set south_loads {}
+  set hub_loads {}
   set kept 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -95,41 +112,244 @@ foreach net [$block getNets] {
     }
     lassign [$inst getLocation] x y
     if {[$iterm isOutputSignal]} {
-      if {$x < $hub_x1_dbu && $y >= $hub_y0_dbu && $y < $hub_y1_dbu} {
-        set driver $iterm
+      set driver $iterm
+      if {[top_in_hub $x $y $hub_box]} {
+        set driver_place hub
+      } elseif {$y < $south_y1_dbu && $x < $hub_x1_dbu} {
+        set driver_place south
       }
     } elseif {$y < $south_y1_dbu && $x >= $hub_x1_dbu} {
       lappend south_loads $iterm
+    } elseif {[top_in_hub $x $y $hub_box]} {
+      lappend hub_loads $iterm
     }
   }
-  if {$driver ne "NULL" && !$kept && [llength $south_loads] > 0} {
-    lappend crossing [list $net $south_loads]
+  if {$driver eq "NULL" || $kept} {
+    continue
+  }
+  if {$driver_place eq "hub" && [llength $south_loads] > 0} {
+    lappend crossing [list $net down $south_loads]
+  } elseif {$driver_place eq "south" && [llength $hub_loads] > 0} {
+    lappend crossing [list $net up $hub_loads]
   }
 }
 
+# Lead H0's requests up over it from spread tracks
+# H0 is mirrored, so its request pins face the south strip and each request
+# climbs over H0 to a buffer at the hub's south edge. The pins crowd up to
+# 15 to the micron over 50 um, more than M7's 13 usable tracks, so the
+# requests fan out in the south strip first: their buffers stand evenly
+# over a stretch 25 um wider than the pins on each side, in pin order. A
+# second buffer right below each pin drives that way, because the
+# handler's own output reached 690 ps of slew on it.
+set handler0 [$block findInst u_handler0]
+set requests {}
+foreach iterm [$handler0 getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || ![$iterm isOutputSignal]} {
+    continue
+  }
+  if {[string match scan_* [[$iterm getMTerm] getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {$y < $south_y1_dbu + round(0.5 * $dbu)} {
+    lappend requests [list $iterm [expr {double($x) / $dbu}]]
+  }
+}
+set requests [lsort -real -index 1 $requests]
+set first_um 2.0
+set last_um [expr {$hub_x1 - 2.0}]
+set request_lanes {}
+if {[llength $requests] > 0} {
+  set from [expr {max($first_um, [lindex $requests 0 1] - 25.0)}]
+  set to [expr {min($last_um, [lindex $requests end 1] + 25.0)}]
+  set count [llength $requests]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend request_lanes [expr {$from + ($to - $from) * ($index + 0.5) / $count}]
+  }
+}
+
+# Spread the crossings over the M7 tracks that the requests leave free
+# The crossings fill the rest of H0's width evenly, so that no stretch of
+# M7 gets more wires than another.
+set bin_um 1.0
+set bin_count [expr {int(($last_um - $first_um) / $bin_um)}]
+set used [lrepeat $bin_count 0]
+foreach x_um $request_lanes {
+  set bin [expr {int(($x_um - $first_um) / $bin_um)}]
+  if {$bin >= 0 && $bin < $bin_count} {
+    lset used $bin [expr {[lindex $used $bin] + 1}]
+  }
+}
 set lane_count [llength $crossing]
+set level 0
+set free 0
+while {$free < $lane_count} {
+  incr level
+  set free 0
+  foreach taken $used {
+    incr free [expr {max(0, $level - $taken)}]
+  }
+}
+set lanes {}
+for {set bin 0} {$bin < $bin_count} {incr bin} {
+  set share [expr {max(0, $level - [lindex $used $bin])}]
+  for {set slot 0} {$slot < $share} {incr slot} {
+    lappend lanes [expr {$first_um + $bin_um * ($bin + ($slot + 0.5) / $share)}]
+  }
+}
+
 set lane 0
-foreach entry $crossing {
-  lassign $entry net loads
-  set x [expr {round((2.0 + ($hub_x1 - 4.0) * ($lane + 0.5) / max($lane_count, 1)) * $dbu)}]
-  set upper [odb::dbInst_create $block $buffer_master "hub_crossing_upper_$lane"]
-  set lower [odb::dbInst_create $block $buffer_master "hub_crossing_lower_$lane"]
-  set middle [odb::dbNet_create $block "hub_crossing_${lane}_mid"]
-  set below [odb::dbNet_create $block "hub_crossing_${lane}_out"]
-  [$upper findITerm A] connect $net
-  [$upper findITerm Y] connect $middle
-  [$lower findITerm A] connect $middle
-  [$lower findITerm Y] connect $below
+foreach entry $crossing x_um [lrange $lanes 0 [expr {$lane_count - 1}]] {
+  lassign $entry net direction loads
+  set x [expr {round($x_um * $dbu)}]
+  set first [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_first_$lane"]
+  set second [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_second_$lane"]
+  set middle [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_mid"]
+  set far [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_out"]
+  [$first findITerm A] connect $net
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $far
   foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $below
+    $iterm connect $far
   }
-  $upper setLocation $x [expr {$hub_y0_dbu + round(2.0 * $dbu)}]
-  $lower setLocation $x [expr {$south_y1_dbu - round(3.0 * $dbu)}]
-  foreach inst [list $upper $lower] {
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+  $middle setDoNotTouch 1
+  set hub_edge_y [expr {$hub_y0_dbu + round(2.0 * $dbu)}]
+  set south_edge_y [expr {$south_y1_dbu - round(3.0 * $dbu)}]
+  if {$direction eq "down"} {
+    top_place_kept $first $x $hub_edge_y
+    top_place_kept $second $x $south_edge_y
+  } else {
+    top_place_kept $first $x $south_edge_y
+    top_place_kept $second $x $hub_edge_y
   }
   incr lane
 }
-puts "Hub crossings: $lane nets get a pair of repeaters across H0"
+set down [llength [lsearch -all -index 1 $crossing down]]
+puts "Hub crossings: $lane nets get a pair of repeaters across H0, $down down and [expr {$lane - $down}] up,\
+  on M7 tracks up to $level deep per $bin_um um with H0's own pins"
+
+set hub_bottom_y [expr {$hub_y0_dbu + round(2.0 * $dbu)}]
+set led 0
+foreach request $requests x_um $request_lanes {
+  lassign $request iterm pin_x
+  set net [$iterm getNet]
+  set name "u_handler0_lead_$led"
+  set foot [odb::dbInst_create $block $buffer_master "${name}_foot"]
+  set lead [odb::dbInst_create $block $buffer_master $name]
+  set pin_net [odb::dbNet_create $block "${name}_pin"]
+  set climb [odb::dbNet_create $block "${name}_climb"]
+  $iterm disconnect
+  $iterm connect $pin_net
+  [$foot findITerm A] connect $pin_net
+  [$foot findITerm Y] connect $climb
+  [$lead findITerm A] connect $climb
+  [$lead findITerm Y] connect $net
+  top_place_kept $foot [expr {round($pin_x * $dbu)}] [expr {$south_y1_dbu - round(2.0 * $dbu)}]
+  top_place_kept $lead [expr {round($x_um * $dbu)}] $hub_bottom_y
+  $climb setDoNotTouch 1
+  incr led
+}
+puts "Handler leads: $led buffers for H0's requests spread from [format %.1f [lindex $request_lanes 0]] to\
+  [format %.1f [lindex $request_lanes end]] um"
+
+# Lead H7's payload pins straight over it
+# H7's payload pins face the top strip, on the side away from the hub. Left
+# free, their wires took the strip beside H7. A buffer at the hub's edge,
+# right in line with each pin, keeps every such wire on its own M7 track
+# over H7, and the wire to the pin is kept from repair.
+set hub_top_y [expr {$hub_y1_dbu - round(2.0 * $dbu)}]
+set led 0
+foreach entry [list [list u_handler7 input [expr {$hub_y1_dbu + round($::top_handler_height * $dbu)}] $hub_top_y]] {
+  lassign $entry handler_name direction edge_y buffer_y
+  foreach iterm [[$block findInst $handler_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {clk rst_n scan_en test_mode} || [string match scan_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {($direction eq "output") != [$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($y - $edge_y) > round(0.5 * $dbu)} {
+      continue
+    }
+    set name "${handler_name}_lead_$led"
+    set lead [odb::dbInst_create $block $buffer_master $name]
+    set pin_net [odb::dbNet_create $block "${name}_pin"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    if {$direction eq "output"} {
+      [$lead findITerm A] connect $pin_net
+      [$lead findITerm Y] connect $net
+    } else {
+      [$lead findITerm A] connect $net
+      [$lead findITerm Y] connect $pin_net
+    }
+    top_place_kept $lead $x $buffer_y
+    $pin_net setDoNotTouch 1
+    incr led
+  }
+}
+puts "Handler leads: $led buffers in line with H7's payload pins"
+
+# Put a buffer on each port that meets logic
+# The flow buffers no ports, so that placement keeps its guides, and ports
+# that meet a gate rather than a register, such as the AHB-Lite address
+# phase and the handshakes forced low by the reset, then had no cell of
+# their own at the pin. Clocks and scan_en have their own trees, and the
+# scan ports are wired when the chains are stitched.
+proc top_is_plain {inst} {
+  return [regexp {^(DFF|SDF|BUF|HB[1-4])} [[$inst getMaster] getName]]
+}
+set port_master [$db findMaster "BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || [$port getName] in {clk hclk scan_en}
+      || [string match scan_* [$port getName]]} {
+    continue
+  }
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {![top_is_plain [$iterm getInst]]} {
+      incr gates
+    }
+  }
+  if {$gates == 0} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set name "port_buffer_$port_buffers"
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  set iterms [$net getITerms]
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  top_place_kept $buffer [expr {min(max([$box xMin], 0), [[$block getDieArea] xMax] - round(1.0 * $dbu))}] \
+    [expr {min(max([$box yMin], 0), [[$block getDieArea] yMax] - round(1.0 * $dbu))}]
+  incr port_buffers
+}
+puts "Port buffers: $port_buffers ports that meet logic get a buffer at the pin"

@@ -71,3 +71,9 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   incr layers
 }
 puts "Top notch: placement blockage, and obstructions on $layers layers"
+
+# Read the layout's own constraints, which leave the test ports free
+source $::env(DTU_SDC_FILE)
+
+# Swap the top's flops for scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]

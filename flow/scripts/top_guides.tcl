@@ -12,6 +12,8 @@ proc top_dbu {value} {
 }
 
 # Place units by strip
+# The fill link sits in the south strip below H0, beside its ck_ pins, so
+# that the fill crosses H0 only once, on its way to the hub's copy.
 # The merge stages go by column into the north strip, the distribution
 # registers of columns 1 to 3 into the south strip and the host port to the
 # inside corner. In the hub, the ingress takes the west side, and the hub's
@@ -32,12 +34,28 @@ for {set column 1} {$column < 4} {incr column} {
   lappend column_edges $x0 $x1
 }
 set hub_merge_x0 [expr {$hub_x0 + 0.25 * ($hub_x1 - $hub_x0)}]
+# Below H0 the fill link takes the east third, the crossing to the core
+# the next 25 um and the AHB-Lite slave the rest, beside their pins. With
+# the fill link alone guided there, the placer kept the slave out and
+# spread it over the channel between the rows, and its wires filled that
+# channel. Left unguided, the crossing tripled the overflow below H0, and
+# moved east of the distribution registers with the slave, it lengthened
+# the register reads by 800 ps.
+set fill_x0 [expr {$hub_x1 - 50.0}]
+set crossing_x0 [expr {$fill_x0 - 25.0}]
+# The south copy of the distribution registers spans the middle of columns 1
+# and 2, so that its wires to H3 and H6 are no longer than those to H1 and H4.
+set dist_x0 [expr {[lindex $::top_column_x 1] + 0.5 * $::top_handler_width}]
+set dist_x1 [expr {[lindex $::top_column_x 2] + 0.5 * $::top_handler_width}]
 set hub_merge_height 60.0
 set guides [dict create \
   u_merge_col1 [list [list [lindex $column_edges 0] $north_y0 [lindex $column_edges 1] $north_y1]] \
   u_merge_col2 [list [list [lindex $column_edges 2] $north_y0 [lindex $column_edges 3] $north_y1]] \
   u_merge_col3 [list [list [lindex $column_edges 4] $north_y0 [lindex $column_edges 5] $north_y1]] \
-  {u_dist.g_group[1]} [list [list [expr {[lindex $::top_column_x 1] - $half_channel}] 0 $::top_die_width $::top_row1_y]] \
+  {u_dist.g_group[1]} [list [list $dist_x0 0 $dist_x1 $::top_row1_y]] \
+  u_ckpt_link [list [list $fill_x0 0 $hub_x1 $::top_row1_y]] \
+  u_ahb_regs [list [list $hub_x0 0 $crossing_x0 $::top_row1_y]] \
+  u_cfg_cdc [list [list $crossing_x0 0 $fill_x0 $::top_row1_y]] \
   u_ingress [list [list $hub_x0 $hub_y0 $hub_merge_x0 $hub_y1]] \
   {u_dist.g_group[0]} [list [list $hub_merge_x0 $hub_y0 [expr {$hub_x1 - $corner_reach}] [expr {$hub_y1 - $hub_merge_height}]]] \
   u_merge_hub [list [list $hub_merge_x0 [expr {$hub_y1 - $hub_merge_height}] [expr {$hub_x1 - $corner_reach}] $hub_y1]] \
@@ -66,6 +84,42 @@ proc top_is_logic {inst} {
   return [expr {![$master isBlock] && ![regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|TAP)} [$master getName]]}]
 }
 set max_depth 12
+
+# Give the fill link and the slave the logic behind their registers as well
+# The fill link's read multiplexer has no name of its own and feeds both
+# copies of the distribution registers. Claimed by one of them, it left the
+# south strip, and the whole fill came back across H0 from there. The
+# multiplexer of the slave's eight staged slots feeds the crossing, whose
+# guide took it, and 1,400 of the slave's wires ran across their border.
+set fanout_units {u_ckpt_link u_ahb_regs}
+foreach unit $fanout_units {
+  set pending {}
+  foreach inst [dict get $unit_members $unit] {
+    lappend pending [list $inst 0]
+  }
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] inst depth
+    set pending [lrange $pending 0 end-1]
+    if {$depth >= $max_depth} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set sink [$load getInst]
+        if {![$load isInputSignal] || ![top_is_logic $sink] || [dict exists $owner [$sink getName]]} {
+          continue
+        }
+        dict set owner [$sink getName] $unit
+        dict lappend unit_members $unit $sink
+        lappend pending [list $sink [expr {$depth + 1}]]
+      }
+    }
+  }
+}
 dict for {unit members} $unit_members {
   set pending {}
   foreach inst $members {

@@ -20,9 +20,9 @@ if {[dict size $handlers] != 8} {
 }
 
 # Place each in its slot
-# H0 to H3 form the first row and H4 to H6 the second above H1 to H3, all
-# with requests north. H7 sits above the hub mirrored, so its requests face
-# the hub and its payload pins the top strip.
+# H0 to H3 form the first row and H4 to H6 the second above H1 to H3. H1 to
+# H6 have their requests north. H0 below the hub and H7 above it are
+# mirrored, so that H0's payload pins and H7's requests face the hub.
 dict for {index slot} $::top_handler_slots {
   lassign $slot column y orient
   set inst [dict get $handlers $index]

@@ -5,12 +5,21 @@
 # x on the placement site and y on the row pitch, so that handler edges,
 # strips and rows line up.
 set ::top_site_width 0.054
+# A handler's pins lie on its own M3 and M5 tracks, so each column starts
+# on a multiple of both pitches (0.036 and 0.048 um) and of the site. Off
+# that grid the router found no access point on half of the pins.
+set ::top_column_step 0.432
 set ::top_row_height 0.27
 set ::top_channel 10.0
 set ::top_south_strip 45.0
 set ::top_north_strip 30.0
 set ::top_top_strip 30.0
 set ::top_host_strip 10.0
+
+# Host pins along the notch, from a gap beside the inside corner
+set ::top_host_pin_gap 6.0
+set ::top_host_west_length 40.0
+set ::top_host_south_length 120.0
 
 proc top_snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
@@ -29,7 +38,7 @@ set ::top_handler_height [expr {double([$handler_master getHeight]) / $layout_db
 set ::top_column_x [list 0.0]
 for {set column 1} {$column < 4} {incr column} {
   set previous [lindex $::top_column_x end]
-  lappend ::top_column_x [top_snap [expr {$previous + $::top_handler_width + $::top_channel}] $::top_site_width]
+  lappend ::top_column_x [top_snap [expr {$previous + $::top_handler_width + $::top_channel}] $::top_column_step]
 }
 set ::top_die_width [top_snap [expr {[lindex $::top_column_x 3] + $::top_handler_width}] $::top_site_width]
 
@@ -45,8 +54,13 @@ set ::top_notch_x [top_snap [expr {$::top_handler_width + $::top_host_strip}] $:
 set ::top_notch_y $::top_h7_y
 
 # Handler slots: column, lower left y and orientation
+# H0 is mirrored like H7, so that both face the hub with their payload pins.
+# Over H0 only M7 is free, and it cannot carry both the dispatch bus to the
+# south strip and H0's own feed. Mirrored, H0 sends its requests up over
+# itself instead, which are 180 bits fewer and leave its payload pins next
+# to the hub's distribution registers.
 set ::top_handler_slots [dict create \
-  0 [list 0 $::top_row1_y R0] 1 [list 1 $::top_row1_y R0] \
+  0 [list 0 $::top_row1_y MX] 1 [list 1 $::top_row1_y R0] \
   2 [list 2 $::top_row1_y R0] 3 [list 3 $::top_row1_y R0] \
   4 [list 1 $::top_row2_y R0] 5 [list 2 $::top_row2_y R0] \
   6 [list 3 $::top_row2_y R0] 7 [list 0 $::top_h7_y MX]]

@@ -79,11 +79,18 @@ proc top_place_edge {names layers along fixed from to} {
 lassign $::top_hub hub_x0 hub_y0 hub_x1 hub_y1
 top_place_edge [top_pin_order $payload] {M4 M6} y 0.2 [expr {$hub_y0 + 1.0}] [expr {$hub_y1 - 1.0}]
 
-# Host writes on the notch's west and south edges, from the inside corner
+# Host writes on the notch's west and south edges, near the inside corner
+# The pins keep clear of the corner itself, whose gcells lose tracks to the
+# notch's obstruction on both sides, and the data pins are spread at twice
+# the density the edge allows, so that their wires come up in every column.
 set corner_x $::top_notch_x
 set corner_y $::top_notch_y
-top_place_edge [top_pin_order $host_west] {M4 M6} y [expr {$corner_x - 0.2}] [expr {$corner_y + 1.0}] [expr {$corner_y + 21.0}]
-top_place_edge [top_pin_order $host_south] {M5 M7} x [expr {$corner_y - 0.2}] [expr {$corner_x + 1.0}] [expr {$corner_x + 121.0}]
+set host_west_from [expr {$corner_y + $::top_host_pin_gap}]
+set host_south_from [expr {$corner_x + $::top_host_pin_gap}]
+top_place_edge [top_pin_order $host_west] {M4 M6} y [expr {$corner_x - 0.2}] $host_west_from \
+  [expr {$host_west_from + $::top_host_west_length}]
+top_place_edge [top_pin_order $host_south] {M5 M7} x [expr {$corner_y - 0.2}] $host_south_from \
+  [expr {$host_south_from + $::top_host_south_length}]
 
 # Fill link, completions, AHB-Lite, clocks, resets and scan below H0
 top_place_edge [top_pin_order $south] {M5 M7} x 0.2 1.0 [expr {$::top_handler_width - 1.0}]

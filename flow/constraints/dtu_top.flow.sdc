@@ -1,0 +1,18 @@
+# Bouar-DTU top, layout flow
+
+# Read the functional constraints
+source $::env(DTU_CONSTRAINTS_DIR)/dtu_top.func.sdc
+
+# Free the test ports
+# Sign-off holds scan_en and test_mode by case analysis in each mode. The
+# flow leaves both free, so that hold is repaired on the shift paths of the
+# top's chains as well as on the functional ones.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Leave the test ports' own paths untimed
+# Freed, scan_en and test_mode would be timed at the core period from their
+# input delay through the scan enable tree and the reset bypass to every
+# flop, and into the hclk flops under the crossing bound, which no mode of
+# sign-off asks: func holds both at 0, and shift holds both at 1. The shift
+# paths from flop to flop stay timed.
+set_false_path -from [get_ports {scan_en test_mode}]

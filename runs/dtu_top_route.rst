@@ -1,0 +1,375 @@
+Top-level congestion, clock tree and routing
+============================================
+
+These runs go on from run 14 of the top's placement record (Top-level
+placement, section Runs) and take ``dtu_top`` from a placement that does
+not route to a clock tree and routing. Runs 15 to 17 read the same pinned
+handler views as run 14 (``build/top_pd/handler_routed``). The handler flow
+wrote new views while they ran, with the same size and new pin positions,
+so from run 18 on the top reads a pinned copy of those in
+``build/top_pd/handler_pinned`` (abstract, the three Liberty views and the
+GDS, all from one handler run). To repeat run 25 you give that folder:
+
+::
+
+  make top-floorplan top-place top-global-route top-cts top-route top-final \
+    HANDLER_VIEW_DIR=$PWD/build/top_pd/handler_pinned
+
+Stages are judged by the trial global route after placement (``make
+top-global-route``), which routes the placed top with the flow's layers and
+margins and times it on the routes.
+
+Track arithmetic
+----------------
+
+Over a handler only M7 is free, and it runs north and south. So every wire
+between the hub and the south strip crosses H0 on M7 or takes the channel
+beside it, and every east-west wire stays in a strip or a channel. The
+table gives the signal tracks of each passage after the power straps and
+the router's margins (0.25 on M2 to M6, 0.10 on M7). M2 has six free tracks
+in each 0.27 um row.
+
+=========================== ========= ============================= =========
+Passage                     Width um  Raw tracks by layer           Usable
+=========================== ========= ============================= =========
+M7 over one handler         154.9     M7: 2420, straps at 10.8 um   1933
+                                      M7: 2420, straps at 21.6 um   2056
+Channel beside H0           10.1      M3: 281, M5: 210, M7: 158     490
+South strip                 45.1      M2: 1002, M4: 939, M6: 704    1910
+North strip                 30.1      M2: 669, M4: 627, M6: 470     1280
+Channel between the rows    10.1      M2: 225, M4: 211, M6: 158     430
+Strip beside H7             10.0      M3: 278, M5: 208, M7: 156     485
+=========================== ========= ============================= =========
+
+A power strap of 0.544 um on M7 takes about 9.5 tracks with its spacing,
+and the M6 straps in the strips take 13% of M6.
+
+What has to cross H0 sets the floorplan. In run 14 the trial route put
+1,824 nets across a cut through the middle of H0, 94% of its 1,933 usable
+tracks, and 141 nets in the worst 10 um against 124 tracks. Of the 2,253
+nets with pins on both sides of H0, traced through their buffers:
+
+================================= =====
+Nets across H0 (run 14)           Count
+================================= =====
+Hub copy of the distribution      772
+registers to H0's payload pins
+Ingress to the south copy         981
+(dispatch bus and its logic)
+Fill link ports to the fill link  106
+in the hub
+Core registers, crossing, slave   about 300
+================================= =====
+
+The dispatch bus and H0's own feed carry the same 810 bits twice. H0 was
+mirrored in run 16 so that its payload pins face the hub and only its 630
+request bits cross it. With the straps at 21.6 um the cut through H0 then
+carried 1,197 nets, 58% of 2,056.
+
+The inside corner has no passage of its own. Its gcells lose tracks to the
+notch's obstruction on two sides, and in run 14 the host pins started 1 um
+from it. They now start 6 um from it, and the hub's host writes reach them
+through the north strip.
+
+Runs
+----
+
+Stage ``place`` is the placed top on placement estimates, ``trial`` the
+trial global route of it, ``cts`` the top after the tree and its repair,
+and ``grt`` the flow's own global route after the tree. WNS and TNS are
+setup slack at the slow corner, and hold the worst hold slack, with ideal
+clocks up to the tree and at both corners after it. Overflow is the
+router's total overflow in tracks. Area is the standard cell area without
+the eight handlers (17,752 um2 each), and cells count every instance but
+the handlers, taps included.
+
+=== ================================================ ===== ======= ======== ======= ======== ======== ======
+Run Change                                           Stage WNS ps  TNS ps   Hold ps Overflow Area um2 Cells
+=== ================================================ ===== ======= ======== ======= ======== ======== ======
+14  as recorded for placement                        trial -212.3  -12,140  -21.1   37,570   11,091   82,828
+15  host pins 6 um off the corner, fill link below   place +30.6   0        -0.1    n/a      11,255   86,712
+    H0, M7 straps at 21.6 um                         trial -414.6  -56,428  -4.7    33,767
+16  H0 mirrored, fill multiplexer with the fill      place +0.4    0        -0.1    n/a      11,341   88,970
+    link, crossings spread over H0's free tracks     trial -413.8  -37,394  -5.8    19,478
+17  branch buffers in the channel between the rows,  place -433.2  -86,644  -6.6    n/a      11,070   72,943
+    leads over H0 and H7, scan, free test ports      trial -396.0  -54,365  -6.7    22,736
+18  new handler views, no branch buffers             place -54.6   n/a      n/a     n/a      n/a      n/a
+                                                     cts   -619.7  -960,481 +20.0   n/a
+                                                     trial -991.2  -1.2e6   -118.7  35,409
+19  slave and crossing below H0, hold margin 10 ps,  place -53.8   n/a      n/a     n/a      n/a      n/a
+    test ports untimed in the layout                 trial n/a     n/a      n/a     21,233
+                                                     cts   -165.1  -1,243   +8.6    n/a
+                                                     grt   n/a     n/a      n/a     22,739
+20  columns on the tracks, no repair after global    place -60.9   n/a      -6.4    n/a      10,988   n/a
+    routing                                          trial -167.9  -1,256   -6.4    23,372
+                                                     cts   -142.6  -1,113   +10.1   n/a
+                                                     grt   n/a     n/a      n/a     23,514
+21  H0's requests fanned out to spread leads         place -51.4   n/a      n/a     n/a      10,701   n/a
+                                                     cts   -153.9  -1,083   +10.0   n/a      11,021
+                                                     grt   n/a     n/a      n/a     23,742   11,723
+22  crossing to the core without a guide             place -51.3   n/a      n/a     n/a      n/a      n/a
+                                                     cts   -146.6  -1,267   +10.0   n/a
+                                                     grt   n/a     n/a      n/a     67,217
+23  slave and crossing east of the distribution      place -728.8  n/a      n/a     n/a      n/a      n/a
+    registers                                        trial -812.7  n/a      n/a     22,110
+24  run 21 again, routed, sign-off timing            route as 21   as 21    as 21   16,281   11,723   78,643
+25  slave claims its slot multiplexer, second lead   place -51.6   n/a      n/a     n/a      n/a      n/a
+    below each H0 pin, buffers on ports with logic   trial -247.8  -3,528   -2.1    8,106
+                                                     cts   -134.5  -1,187   +10.0   n/a
+                                                     grt   n/a     n/a      n/a     8,875
+                                                     route n/a     n/a      n/a     8,679
+=== ================================================ ===== ======= ======== ======= ======== ======== ======
+
+For stage ``route`` the overflow column gives the markers of the router's
+checker at the end of detailed routing. Run 25 also left nets open. Run
+14's trial timing counts the routes' detours, and so do the later
+trials, which are slower than placement by 200 to 400 ps. In runs 17 to 19
+the trial timed with the functional constraints, in which paths that only
+the layout's own constraints free take part. Run 20's detailed routing
+started with 38,645 violations and was stopped at 17,124 after four
+iterations, because the rest lay where global routing had overflowed.
+
+What decided what
+-----------------
+
+Run 15 moved the M7 straps over the handlers from a pair every 10.8 um to a
+pair every 21.6 um, under the M9 straps, which cut M7's overflow from
+27,083 to 2,054 tracks. The overflow moved to the lower layers in the
+channel beside H0, where the fill (203 nets) now climbed from the fill link
+below H0 to the hub, and H0's feed (183 nets) came down beside H0. The fill
+link's read multiplexer has no name of its own, so the hub's copy of the
+distribution registers had claimed it as part of its logic cone.
+
+Run 16 mirrored H0, gave the fill link the logic behind its registers, put
+repeater pairs on the fill's way up as well as on the dispatch bus's way
+down, and spread all pairs over the M7 tracks that H0's own request pins
+leave free. The overflow over H0 and in the channel beside it nearly
+vanished, and the total fell to 19,478 tracks. What was left lay in the
+channel between the rows, at its west end and in front of H4, where the
+branches of H4 to H6 ran along the channel: repair had split each long
+branch with a slew buffer, and the buffers could only stand in that
+channel, up to 20 um from their pins.
+
+Run 17 gave each second-row pin a buffer of its own in that channel and led
+H0's requests and H7's payload pins straight over their handlers with a
+buffer at the hub's edge. Vertical overflow fell to 107 tracks in all, but
+the 800 buffers beside each second-row handler jogged along the channel,
+whose horizontal overflow rose to 20,000 tracks. Run 18 took those buffers
+out again and kept the branch nets from repair instead. The placed slack of
+runs 17 and 18 is not comparable with the others. Run 17 timed the freed
+test ports at the core period, through the scan enable tree and the reset
+bypass, and run 18 timed scan_en into the hclk flops under the crossing
+bound; neither path is timed by sign-off, and the layout's constraints now
+leave both ports' own paths untimed.
+
+Run 18 also built the first clock tree, and the trial route after it showed
+35,409 tracks of overflow, most of it again horizontal in the channel
+between the rows. The AHB-Lite slave had been pushed there: the fill link's
+guide covered the whole south strip below H0, and the placer keeps every
+cell that is not a member out of a guide. Run 19 gives the slave, its
+crossing and the fill link a third each of that strip.
+
+In run 19 the flow's repair after global routing read the routes' detours
+as 10,620 long wires and added 50,702 buffers, which raised the overflow
+from 22,739 to 167,180 tracks. The flow now skips that repair, and timing is
+repaired after the tree. Detailed routing then stopped at once: 3,654 pins
+of the six handlers in columns 1 to 3 lay off the top's M3 and M5 tracks,
+because the columns were placed on the site grid alone. The columns now
+start on multiples of 0.432 um, which both pitches and the site divide.
+
+In run 21 H0's requests, whose pins crowd up to 15 to the micron over
+50 um against M7's 13 usable tracks, fan out in the south strip to lead
+buffers spread over H0's width, and the crossings take the tracks left
+between them. The overflow over H0 stayed near 1,000 tracks, and the trial
+of the tree showed that the south strip below H0 held 15,333 of the 23,742
+tracks left. A cut through it at x = 80 um crossed 2,258 nets, 1,422 of
+them from the slave's staged slots to the logic of the crossing: the
+crossing's guide beside the slave had taken the multiplexer of the eight
+staged slots into its cone. Run 22 dropped that guide, and the overflow below
+H0 tripled to 47,462 tracks, because the crossing's logic then spread over
+the strip. Run 23 moved the slave and its crossing into the south strip
+east of the distribution registers, where the strip has room. The trial
+route's overflow fell only to 22,110 tracks, and the register reads from the
+core, which cross back to hclk, lost 800 ps on the longer way. Run 24
+repeated run 21 and took it through detailed routing and sign-off timing.
+
+Run 25 keeps the slave and the crossing side by side below H0 but lets the
+slave claim the logic behind its registers, as the fill link does, so that
+the multiplexer of the staged slots stays with the slots. With that change
+alone, placed in a folder of its own, the trial route's overflow fell from
+23,372 to 8,106 tracks, and the south strip below H0 no longer shows in the
+map. The full run adds a second buffer right below each of H0's request
+pins and a buffer on each of the 726 ports that meet logic, against the
+sign-off misses of run 24 described below. Run 25 is the flow as it stands.
+
+Clock tree
+----------
+
+The tree builder reads each handler's latency from its Liberty view
+(``max_clock_tree_path`` from ``clk``, 356 to 418 ps at the slow corner and
+189 to 234 ps at the fast one) and balances the top's registers against the
+handlers' registers rather than against their clock pins. In run 18,
+timed on estimates at the slow corner, the handlers' ``clk`` pins were
+clocked at 418 to 431 ps and the top's 14,044 ``clk`` registers at 803 to
+820 ps, so the top's registers come 385 ps after a handler pin, which is the
+handler's own latency plus 25 ps. The 1,724 ``hclk`` registers lie within
+24 ps of each other. The flow's own summary of the same tree lists 396 to
+780 ps, because it counts the clock gates' pins among the sinks, which
+stand about 320 ps before their registers.
+
+The tree has no SRAM at this level. Its options bound the skew at 50 ps,
+like the handler's, and the flow repairs setup and hold at both corners in
+the hook after the tree, with the layout's constraints read again, so that
+the port budgets count from the registers' mean arrival.
+
+Hold is repaired to 10 ps above the constraints' 8 ps of uncertainty.
+With a margin of 20 ps the repair put 10,047 hold buffers on 4,798
+endpoints, most of them shift paths and the payload and fill inputs, whose
+minimum input delay is 0. With 10 ps it put 8,069 on 2,339 in run 21.
+
+Scan
+----
+
+After the floorplan, the top's 15,760 plain flops are swapped for scan
+flops. The flops with an asynchronous clear (the synchronizers and the
+reset synchronizer) have no scan twin and stay off the chains. After global
+placement the ``clk`` flops are cut into three slabs by x for chains 16 to
+18 (4,680 flops each), and the ``hclk`` flops form chain 19 (1,720 flops).
+Each chain runs north through every other band of 12 um and comes back
+south through the bands between, so that it starts and ends below H0, where
+its ports are. The tree's hook stitches the chains again leaf by leaf,
+which brought the hops between clock leaves from 2,548, 3,187, 1,578 and
+1,335 down to 397, 395, 217 and 223 (run 20). No chain ends on a
+synchronizer's first stage, which the stitch checks. The handlers' chains 0
+to 15 are wired to their ports in the RTL. ``scan_en`` drives a buffer tree
+of 1,002 buffers in three levels, 16 of them on the port.
+
+The layout's constraints free ``scan_en`` and ``test_mode`` so that the
+shift paths get hold repair, and leave the ports' own paths untimed, as
+Layout flow constraints in the constraints document describes.
+
+Power grid
+----------
+
+The M7 straps now run every 21.6 um, right under the M9 straps, and a hook
+after the grid cuts the straps and rails back to the die. That trimmed 350
+shapes: the 60 M9 straps that reached 9 nm past the south edge, and the M1
+to M5 ends at the north edge. The vias of the top strip's M2 to M5
+connections at the north edge, 431 in all, still stand past it.
+The drop was not analysed, with the sparser M7 straps either.
+
+Congestion
+----------
+
+The picture ``dtu_top_5_route_congestion.png`` sums the overflow of the
+flow's global route after the tree of run 25 into 5 um bins over the
+outline, as the placement record's map does (handlers grey, notch purple,
+blue to red for rising overflow). ``make top-congestion-map`` draws the same
+map of the trial route. Of the 8,875 tracks left, 4,900 lie in the north
+strip west of the first merge stage, where the host port, the hub's merge
+output and the host data pins meet, 1,117 at the inside corner and 1,264 in
+the south strip at the west end of the distribution registers. The south
+strip below H0, the channels and the rows' M7 are clear.
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+  M2             2321925        815411           35.12%             5 /  0 / 2206
+  M3             3001042        850774           28.35%             0 / 10 / 890
+  M4             2257898        986483           43.69%             5 /  0 / 2386
+  M5             2111401        533138           25.25%             0 /  9 / 697
+  M6             1347753        604800           44.87%             4 /  0 / 2285
+  M7             5154043       1801116           34.95%             0 /  6 / 411
+
+In run 24, before the slave kept its multiplexer, 15,333 of 23,742 tracks
+lay in the south strip below H0, at the border between the slave and the
+crossing's logic (x = 55 to 80 um).
+
+Routing
+-------
+
+Run 24 went through detailed routing to M7 in 16 rounds, which the flow
+bounded then, with M8 and M9 left to the grid. The router's checker counted
+51,196 violations after the first routing, 9,007 after the fourth round
+and 16,281 at the end, so the layout is not clean. Of the 15,959 markers in
+its last report, 9,957 lie in the south strip below H0, 2,626 in the north
+strip west of the first merge stage and 1,949 at the inside corner, where
+global routing overflowed, and they are shorts (6,023), end-of-line rules
+(7,541) and cut spacing (1,368), mostly on M2 and M4. The routes are
+3,124,234 um long with 1,404,198 vias. The flow's final report then stopped,
+since extraction refuses a layout with 3,586 shorts (RCX-0577), but the
+final DEF, netlist and database were written, and the GDS was merged with
+the handler's GDS afterwards (``do-gds``, 252 MB). Fill cells are placed.
+
+The picture ``dtu_top_6_final.png`` shows the routed top of run 24 (``make
+top-picture PICTURE_STAGE=6_final``).
+
+Run 25, with a quarter of run 24's overflow after the tree, started with
+42,794 violations and reached 4,970 after its third round, then rose again
+to 21,583 as the router reworked the remaining areas and came down to 8,679
+when the bound stopped it. The flow then stopped, because some nets were
+still open ("Design has unrouted nets"), so run 25 has no final database.
+Which nets stayed open was not looked into. The bound on the rounds is taken
+out again, so that the next run routes until the router ends.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/dtu_top.toml --only slack,electrical,clocks --out
+build/signoff-top-timing`` read the routed top of run 24 as it stands,
+shorts included, and the handler's views that the top was built with. The
+slack and electrical groups ended open:
+
+=========== ====== =============================================================
+Check       Passed What failed
+=========== ====== =============================================================
+slack       42/48  setup func SS -66.7 ps (8 endpoints, ``scan_in[13]`` to
+                   ``u_handler6/scan_in[1]``), setup shift SS -37.5 ps (1,
+                   ``u_cfg_cdc.access_addr[4]`` to ``u_core_regs.access_rdata``),
+                   hold FF -7.3 ps and TT -1.2 ps in both modes (3 and 1,
+                   ``pl_valid`` to ``u_ingress.port_valid``)
+electrical  6/13   slew at all corners in both modes, 678 pins at SS, worst
+                   690 ps at the inputs of H0's request leads (limit 320), and
+                   49 ports that meet logic with no buffer between
+=========== ====== =============================================================
+
+Every other setup and hold item passed at the three corners. The wires
+from H0's request pins to their spread leads were kept from repair and
+driven by the handler's own outputs, which caused the slew misses. The
+ports without a buffer follow from the flow's choice to buffer no ports.
+
+Not done or not checked
+-----------------------
+
+* Detailed routing is not clean. Run 24 ended with 16,281 violations by
+  the router's checker, and run 25 with 8,679 and some nets open, so the
+  flow as it stands has not been run to its end. The next step is the
+  remaining overflow in the north strip west of the first merge stage and
+  at the inside corner, where the host port, the hub's merge output and
+  the host data pins meet, then a route without the bound.
+* The buffers of run 25 on H0's request pins and on the ports that meet
+  logic answer sign-off's slew and port buffer misses of run 24, but were
+  not judged by sign-off.
+* The far handlers' scan ports miss their functional budget of half the
+  period. At sign-off, ``scan_in[12]`` to ``scan_in[15]`` into H6 and H7 and
+  ``scan_out[12]`` and ``scan_out[13]`` miss setup by up to 66.7 ps, and by
+  153.9 ps in the flow after the tree. The input delay counts from the top
+  registers' mean arrival, 467 ps after H6's clock pin, and H6's view asks
+  166 ps of setup at ``scan_in``, which leaves 286 ps for 650 um of wire.
+  The handler's view times ``scan_in`` although the functional mode holds
+  ``scan_en`` at 0. Either views that leave that arc out in the functional
+  mode or scan pins beside the far handlers would close it, and both lie
+  outside the top's flow.
+* Hold at the fast corner missed by 7.3 ps on ``pl_valid`` after
+  extraction, where the flow's estimate had 10 ps to spare. The buffers on
+  the ports in run 25 add delay there, unchecked.
+* Setup in the shift mode missed by 37.5 ps on the register reads from the
+  crossing (``u_cfg_cdc.access_addr`` to ``u_core_regs.access_rdata``) under
+  the crossing bound of 1,250 ps.
+* Sign-off's clock check was still auditing endpoints 27 minutes after the
+  other two groups had ended, and it was stopped, so it gave no verdict.
+  The full sign-off run was not started.
+* The grid's drop was not analysed, with the M7 straps at 21.6 um either.
+  431 vias at the die's north edge still stand past it.
+* The top reads the pinned copy of the handler's views. They matched the
+  handler flow's files when sign-off ran.
