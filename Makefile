@@ -96,15 +96,17 @@ bench:
 	@echo "== design description and testbench on the RTL"
 	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-bench
 
-signoff-handler:
+# Each level is built to GDS and its views before its sign-off run, and the
+# top is built on the handler's views.
+signoff-handler: handler-abstract
 	@echo "== dtu_handler: sign-off"
 	$(SIGNOFF) signoff/dtu_handler.toml
 
-signoff-top: signoff-handler
+signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
 	$(SIGNOFF) signoff/dtu_top.toml
 
-signoff: signoff-top
+signoff: signoff-top handler-own-checks reset-x reset-x-fault
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload
