@@ -8,12 +8,16 @@ handler views as run 14 (``build/top_pd/handler_routed``). The handler flow
 wrote new views while they ran, with the same size and new pin positions,
 so from run 18 on the top reads a pinned copy of those in
 ``build/top_pd/handler_pinned`` (abstract, the three Liberty views and the
-GDS, all from one handler run). To repeat run 25 you give that folder:
+GDS, all from one handler run). To repeat run 26 you give that folder:
 
 ::
 
+  make top-clean
   make top-floorplan top-place top-global-route top-cts top-route top-final \
     HANDLER_VIEW_DIR=$PWD/build/top_pd/handler_pinned
+
+The flow does not redo a stage whose database is already there, even after
+its scripts have changed, so the results are cleared first.
 
 Stages are judged by the trial global route after placement (``make
 top-global-route``), which routes the placed top with the flow's layers and
@@ -118,10 +122,16 @@ Run Change                                           Stage WNS ps  TNS ps   Hold
                                                      cts   -134.5  -1,187   +10.0   n/a
                                                      grt   n/a     n/a      n/a     8,875
                                                      route n/a     n/a      n/a     8,679
+26  host port claims the gates in front of its       place -51.0   n/a      n/a     n/a      n/a      n/a
+    output pins, ten rounds of detailed routing      trial -254.7  -11,245  -6.4    1,542
+                                                     cts   -172.3  -1,720   -131.0  n/a      10,985
+                                                     grt   n/a     n/a      n/a     2,909    12,288   86,684
+                                                     route n/a     n/a      n/a     1,645
 === ================================================ ===== ======= ======== ======= ======== ======== ======
 
 For stage ``route`` the overflow column gives the markers of the router's
 checker at the end of detailed routing. Run 25 also left nets open. Run
+26's area after the tree counts the cells before the hook's repair. Run
 14's trial timing counts the routes' detours, and so do the later
 trials, which are slower than placement by 200 to 400 ps. In runs 17 to 19
 the trial timed with the functional constraints, in which paths that only
@@ -200,7 +210,23 @@ alone, placed in a folder of its own, the trial route's overflow fell from
 23,372 to 8,106 tracks, and the south strip below H0 no longer shows in the
 map. The full run adds a second buffer right below each of H0's request
 pins and a buffer on each of the 726 ports that meet logic, against the
-sign-off misses of run 24 described below. Run 25 is the flow as it stands.
+sign-off misses of run 24 described below.
+
+Run 26 went after the inside corner. Of the 8,626 markers in run 25's last
+report, 6,467 lay in a square of 20 um around (160, 315). The nets
+there were the inner nets of the port buffers on ``hw_data`` and
+``hw_be``. Each of those 576 outputs leaves its register in the host port
+through an inverter or two, and those 633 gates belonged to no guide, so
+the placer kept them out of the north strip, which the guides of the host
+port and the merge stages cover. It put 376 of them in the strip beside H7
+right above the corner, and all 576 wires then fanned out from there along
+the notch's south edge to their pins between x = 171 and 291 um. The host
+port now claims the gates between its registers and its output pins, 629
+cells in all. The trial route of run 25's placement, repeated before this
+run, ended its last round with 8,557 tracks over, and that of run 26 with
+2,147, none of them at the inside corner. The layer table, from which the
+runs table takes its overflow, sums run 26's trial to 1,542 tracks. Run 26
+is the flow as it stands.
 
 Clock tree
 ----------
@@ -226,6 +252,25 @@ Hold is repaired to 10 ps above the constraints' 8 ps of uncertainty.
 With a margin of 20 ps the repair put 10,047 hold buffers on 4,798
 endpoints, most of them shift paths and the payload and fill inputs, whose
 minimum input delay is 0. With 10 ps it put 8,069 on 2,339 in run 21.
+
+The tree of run 26 came out about 200 ps later than run 25's in the flow's
+summary, with 989 buffers in 11 to 22 levels against 1,360 in 8 to 19, and
+its spread stayed about the same (396 against 386 ps):
+
+=============================== ================== ==================
+Tree of ``clk``                 Run 25             Run 26
+=============================== ================== ==================
+Latency in the flow's summary   392.5 to 778.4 ps  585.4 to 981.1 ps
+Handler ``clk`` pins, fast      215 to 224 ps      298 to 319 ps
+Hold ends before repair         2,054              4,269
+Hold buffers                    7,047              14,452
+Worst hold after repair         +10.0 ps           -131.0 ps
+=============================== ================== ==================
+
+Repair stopped at its limit of buffers, and the worst ends left are the
+fill inputs (``u_ckpt_link.port_data``). Why the later tree meets twice as
+many hold ends, when the port budgets count from the registers' mean
+arrival, was not looked into.
 
 Scan
 ----
@@ -262,26 +307,30 @@ Congestion
 ----------
 
 The picture ``dtu_top_5_route_congestion.png`` sums the overflow of the
-flow's global route after the tree of run 25 into 5 um bins over the
+flow's global route after the tree of run 26 into 5 um bins over the
 outline, as the placement record's map does (handlers grey, notch purple,
 blue to red for rising overflow). ``make top-congestion-map`` draws the same
-map of the trial route. Of the 8,875 tracks left, 4,900 lie in the north
-strip west of the first merge stage, where the host port, the hub's merge
-output and the host data pins meet, 1,117 at the inside corner and 1,264 in
-the south strip at the west end of the distribution registers. The south
+map of the trial route. Of the 2,909 tracks left, 97% of them horizontal,
+1,639 lie in the north strip between x = 190 and 250 um, where the host
+port's guide meets the first merge stage's, 633 in the hub at x = 100 to
+125 um just above H0, and 400 in the south strip at the west end of the
+distribution registers (x = 230 to 255 um). The inside corner, the south
 strip below H0, the channels and the rows' M7 are clear.
 
 ::
 
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  M2             2321925        815411           35.12%             5 /  0 / 2206
-  M3             3001042        850774           28.35%             0 / 10 / 890
-  M4             2257898        986483           43.69%             5 /  0 / 2386
-  M5             2111401        533138           25.25%             0 /  9 / 697
-  M6             1347753        604800           44.87%             4 /  0 / 2285
-  M7             5154043       1801116           34.95%             0 /  6 / 411
+  M2             2322246        818872           35.26%             4 /  0 / 942
+  M3             3001042        836152           27.86%             0 /  4 / 42
+  M4             2257898        987230           43.72%             3 /  0 / 1129
+  M5             2111401        522101           24.73%             0 /  2 / 25
+  M6             1347753        605626           44.94%             3 /  0 / 739
+  M7             5154043       1757911           34.11%             0 /  1 / 32
 
-In run 24, before the slave kept its multiplexer, 15,333 of 23,742 tracks
+In run 25, 4,900 of the 8,875 tracks left after the tree lay in the north
+strip west of the first merge stage, 1,117 at the inside corner and 1,264
+in the south strip at the west end of the distribution registers. In run
+24, before the slave kept its multiplexer, 15,333 of 23,742 tracks
 lay in the south strip below H0, at the border between the slave and the
 crossing's logic (x = 55 to 80 um).
 
@@ -301,7 +350,7 @@ since extraction refuses a layout with 3,586 shorts (RCX-0577), but the
 final DEF, netlist and database were written, and the GDS was merged with
 the handler's GDS afterwards (``do-gds``, 252 MB). Fill cells are placed.
 
-The picture ``dtu_top_6_final.png`` shows the routed top of run 24 (``make
+The picture ``dtu_top_6_final.png`` shows the routed top of run 26 (``make
 top-picture PICTURE_STAGE=6_final``).
 
 Run 25, with a quarter of run 24's overflow after the tree, started with
@@ -309,8 +358,42 @@ Run 25, with a quarter of run 24's overflow after the tree, started with
 to 21,583 as the router reworked the remaining areas and came down to 8,679
 when the bound stopped it. The flow then stopped, because some nets were
 still open ("Design has unrouted nets"), so run 25 has no final database.
-Which nets stayed open was not looked into. The bound on the rounds is taken
-out again, so that the next run routes until the router ends.
+Which nets stayed open was not looked into. The bound on the rounds was
+taken out for the next run.
+
+Run 26 started with 29,353 violations and was down to 742 after its fourth
+round. Routed without a bound, it then held between 1,150 and 1,159 for 17
+rounds, and it was stopped in round 21. Of those markers, 1,140 were five
+pairs of nets that share one M7 track over H0 along its whole height, each
+pair a climb from one of H0's request pins and a crossing or another wire
+(for example ``u_handler0_lead_241_climb`` and
+``u_handler0_lead_245_climb`` at x = 64.4 um). Over H0 no other layer is
+free, so the router cannot part them. The flow now stops detailed routing
+after ten rounds, and the route of run 26 was repeated from the same global
+route with that bound. Its checker counted 1,645 markers at the end, and
+the flow found no unrouted net:
+
+================================ ======= ====================================
+Where                            Markers Kind
+================================ ======= ====================================
+Host pins on the notch's south   1,152   one short and one end-of-line rule
+edge (M5, M7)                            on each of the 576 pins
+Host pins on the notch's west    100     the same on 50 pins
+edge (M4, M6)
+Die's south and north edges      289     rectangle rule on the grid's M2 and
+                                         M3 ends
+Ports                            63      port not drawn, 60 of them on M9
+Elsewhere                        41      the 5 shorts on M7 over H0, and 7
+                                         dead wire ends on two nets
+================================ ======= ====================================
+
+The host pins are 0.4 um long and end on the notch's edge, and the router
+counts the notch's obstruction as metal that each pin's wire end must keep
+clear of. The routes are 3,113,975 um long with 1,399,950 vias. Extraction
+then refused the layout for 12 nets that touch another net's metal
+(RCX-0577), among them the ten nets of the five pairs over H0, so the
+flow's final report stopped again. The final DEF, netlist and database were
+written, and the GDS was not merged.
 
 Sign-off timing
 ---------------
@@ -338,38 +421,78 @@ from H0's request pins to their spread leads were kept from repair and
 driven by the handler's own outputs, which caused the slew misses. The
 ports without a buffer follow from the flow's choice to buffer no ports.
 
+``signoff run signoff/dtu_top.toml --only slack,electrical --out
+build/signoff-top-timing2`` read the routed top of run 26 in the same way,
+its five shorts included, and both groups ended open again:
+
+=========== ====== =============================================================
+Check       Passed What failed
+=========== ====== =============================================================
+slack       39/48  setup func SS -102.0 ps (17 endpoints, ``scan_in[13]`` to
+                   ``u_handler6/scan_in[1]``), output setup func SS -47.8 ps
+                   (1, ``rst_n`` to ``ck_credit``), setup shift SS -28.3 ps
+                   (1, ``u_cfg_cdc.access_addr[7]`` to
+                   ``u_core_regs.access_rdata[12]``), hold in both modes at
+                   SS -129.8 ps, TT -92.1 ps and FF -71.8 ps (87, 157 and 326,
+                   ``ck_data[52]`` to ``u_ckpt_link.port_data[52]``)
+electrical  6/13   slew at all corners in both modes, 259 pins at SS, worst
+                   623 ps at ``u_handler0_lead_528/A`` (limit 320), and 69
+                   ports that meet logic with no buffer between, such as
+                   ``ck_data[0]``
+=========== ====== =============================================================
+
+The second buffer below each of H0's request pins took the slew at the
+leads' inputs from 690 to 623 ps and the pins over the limit at SS from 678
+to 259, so the long climb over H0 still needs a stronger driver or a
+repeater. The hold misses are the fill inputs that the flow's estimate
+already showed after run 26's tree. Which logic the 69 ports meet, after
+run 25 gave a buffer to every port that met logic at placement, was not
+looked into.
+
 Not done or not checked
 -----------------------
 
-* Detailed routing is not clean. Run 24 ended with 16,281 violations by
-  the router's checker, and run 25 with 8,679 and some nets open, so the
-  flow as it stands has not been run to its end. The next step is the
-  remaining overflow in the north strip west of the first merge stage and
-  at the inside corner, where the host port, the hub's merge output and
-  the host data pins meet, then a route without the bound.
-* The buffers of run 25 on H0's request pins and on the ports that meet
-  logic answer sign-off's slew and port buffer misses of run 24, but were
-  not judged by sign-off.
+* Detailed routing is not clean. Run 26 ended with 1,645 markers by the
+  router's checker, against 16,281 in run 24. Of them 1,252 lie at the host
+  pins against the notch's obstruction. Pins that stop short of the notch's
+  edge, or an obstruction that starts a little beyond it on the pin layers,
+  would clear them, but either changes how the pins meet the host
+  interface block. The five pairs of nets that share an M7 track over H0
+  need every wire that climbs over H0 kept on a track of its own, the
+  lanes of H0's leads and crossings as well as the wires that repair
+  adds. Neither was tried.
+* The overflow left after the tree (2,909 tracks) lies in the north strip
+  where the host port's guide meets the first merge stage's, in the hub
+  just above H0 and at the west end of the south distribution registers.
+  None of it was worked on.
+* Run 26's tree is about 200 ps later than run 25's, hold repair reached its
+  limit of buffers, and the flow's estimate after the tree misses hold by
+  131 ps on the fill inputs. The cause was not found.
 * The far handlers' scan ports miss their functional budget of half the
-  period. At sign-off, ``scan_in[12]`` to ``scan_in[15]`` into H6 and H7 and
-  ``scan_out[12]`` and ``scan_out[13]`` miss setup by up to 66.7 ps, and by
-  153.9 ps in the flow after the tree. The input delay counts from the top
-  registers' mean arrival, 467 ps after H6's clock pin, and H6's view asks
+  period. At sign-off of run 24, ``scan_in[12]`` to ``scan_in[15]`` into H6
+  and H7 and ``scan_out[12]`` and ``scan_out[13]`` missed setup by up to
+  66.7 ps, and by 153.9 ps in the flow after the tree. In run 26 the miss
+  is 102.0 ps at sign-off and 172.3 ps after the tree. The input delay
+  counts from the top registers' mean arrival, 467 ps after H6's clock pin
+  in run 24, and H6's view asks
   166 ps of setup at ``scan_in``, which leaves 286 ps for 650 um of wire.
   The handler's view times ``scan_in`` although the functional mode holds
   ``scan_en`` at 0. Either views that leave that arc out in the functional
   mode or scan pins beside the far handlers would close it, and both lie
   outside the top's flow.
-* Hold at the fast corner missed by 7.3 ps on ``pl_valid`` after
-  extraction, where the flow's estimate had 10 ps to spare. The buffers on
-  the ports in run 25 add delay there, unchecked.
-* Setup in the shift mode missed by 37.5 ps on the register reads from the
-  crossing (``u_cfg_cdc.access_addr`` to ``u_core_regs.access_rdata``) under
-  the crossing bound of 1,250 ps.
+* In run 24, hold at the fast corner missed by 7.3 ps on ``pl_valid``
+  after extraction, where the flow's estimate had 10 ps to spare. In run 26
+  the fill inputs miss by far more, as above.
+* Setup in the shift mode missed by 37.5 ps in run 24 and by 28.3 ps in
+  run 26 on the register reads from the crossing (``u_cfg_cdc.access_addr``
+  to ``u_core_regs.access_rdata``) under the crossing bound of 1,250 ps.
+* The output ``ck_credit`` missed setup at sign-off by 47.8 ps from
+  ``rst_n`` in run 26. That path was not looked into.
 * Sign-off's clock check was still auditing endpoints 27 minutes after the
-  other two groups had ended, and it was stopped, so it gave no verdict.
-  The full sign-off run was not started.
+  other two groups had ended on run 24, and it was stopped, so it gave no
+  verdict. It was not run on run 26, and neither was the full sign-off
+  run.
 * The grid's drop was not analysed, with the M7 straps at 21.6 um either.
   431 vias at the die's north edge still stand past it.
 * The top reads the pinned copy of the handler's views. They matched the
-  handler flow's files when sign-off ran.
+  handler flow's files when sign-off ran on runs 24 and 26.

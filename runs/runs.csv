@@ -18,3 +18,4 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 18,dtu_handler,20318,run 17 with the barred cells kept out of the floorplan and placement stages,final,56.3,0,14.0,12,0,9412,28956,145.7,8.1
 24,dtu_top,39278,top run 21 again with the slave and its crossing guided below H0,route,-153.9,-1083.1,10.0,,16281,11723,78643,-66.7,-7.3
 25,dtu_top,39278,slave keeps its slot multiplexer; buffers below H0 request pins and on ports that meet logic,grt,-134.5,-1187.0,10.0,6587,,,,,
+26,dtu_top,39278,host port claims the gates in front of its output pins; detailed routing bounded at ten rounds,route,-172.3,-1719.8,-131.0,3071,1645,12288,86684,-102.0,-129.8

@@ -84,3 +84,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(SCRIPT_DIR)/top_fastroute.tcl
+# Detailed routing stops after ten rounds. From the fifth round on the count
+# held at about 1,150 through round 21, nearly all of it five pairs of nets
+# that share an M7 track over H0, which more rounds do not part.
+export DETAILED_ROUTE_END_ITERATION = 10

@@ -120,6 +120,57 @@ foreach unit $fanout_units {
     }
   }
 }
+
+# Give the host port the gates between its registers and its output pins
+# The host data and byte enables leave their registers through an inverter
+# each. Outside the guide, the placer kept those gates out of the north
+# strip, which the host port and the merge stages fill, and put 376 of 633
+# in the strip beside H7 at the inside corner. From there the 576 wires
+# fanned out along the notch's south edge.
+set port_units {u_host_port}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set path {}
+  set pending [list [list $net 0]]
+  set found ""
+  while {[llength $pending] > 0 && $found eq ""} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $owner [$source getName]]} {
+        set unit [dict get $owner [$source getName]]
+        if {$unit in $port_units} {
+          set found $unit
+        }
+        continue
+      }
+      if {![top_is_logic $source] || $depth >= 3} {
+        continue
+      }
+      lappend path $source
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [list [$iterm getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  if {$found eq ""} {
+    continue
+  }
+  foreach inst $path {
+    dict set owner [$inst getName] $found
+    dict lappend unit_members $found $inst
+  }
+}
+
 dict for {unit members} $unit_members {
   set pending {}
   foreach inst $members {
