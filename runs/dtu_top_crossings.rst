@@ -35,3 +35,20 @@ choice and passes. Keeping the module's hierarchy or barring late forms in
 synthesis left the same OA222 in place. The fix needs the bypass built
 without that term, in RTL or by a fixed cell, and then a new sign-off of
 the handler, whose netlist would change too. It is listed as pending.
+
+Fix
+---
+
+The bypass is now ``stage2 | (test_mode & rst_n_in)``. With ``test_mode``
+at 0 the AND is constant, so the pin reaches no register past the
+synchronizer. The top's netlist maps it to an AO21 on ``rst_n`` and
+``test_mode``, and the crossings check on it passes all items but the
+pending row, which is removed::
+
+    FAIL  crossings    13 of 14 items passed, 39 s
+      fail pending/reset/rst_n: nothing fails under the pending row
+        dtu_top:crossings:reset/rst_n: remove the row
+      note: listed with a reason, and not verified: other/hresetn, other/rst_n
+
+The handler was signed off again on the new RTL (run 19 in Handler
+sign-off).

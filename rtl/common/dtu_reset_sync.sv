@@ -20,8 +20,10 @@ module dtu_reset_sync (
     end
   end
 
-  // Scan shift must not be reset by captured values, so test mode takes
-  // the pin directly.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan shift must not be reset by captured values, so test mode releases
+  // with the pin. An OR serves as the bypass because the pin clears stage2
+  // at once; a choice between the pin and stage2 was built with a redundant
+  // term that wired the pin past the synchronizer in functional mode.
+  assign rst_n_out = stage2 | (test_mode & rst_n_in);
 
 endmodule
