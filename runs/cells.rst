@@ -81,3 +81,7 @@ over it, for the reasons given above. Both stay under sign-off's ceiling
 After layout the handler has 28,956 placed cells (run 18, scan flops, clock tree and hold buffers included, taps and fill
 left out, as sign-off counts them)
 and the top 82,828 cells with taps (run 14 of the top).
+
+After the reset bypass was rebuilt (commit ``8a06a4f``) the handler
+synthesizes to 20,271 cells (sign-off figure ``synth_cells`` of run 19), so
+the total with the top's 39,278 is 201,438.

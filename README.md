@@ -16,29 +16,28 @@ The picture is the placed top level of run 14 in `runs/dtu_top_place.rst`.
 ## Status
 
 The handler partition `dtu_handler` is signed off: the sign-off command
-gave SIGNOFF PASS on its layout of run 18 (`runs/dtu_handler_signoff.rst`).
-The top level `dtu_top` is placed and has a first routed database that is
-not clean, so the design as a whole is not signed off. Figures come from the runs named: the handler's
-layout on commit `9324e3a` and its sign-off on the following commit that
-lists the unread fill bits, the top's placement on commit `fa86946` and its clock tree and routing on
-commit `ab9058b`, the RTL of commit
-`dd36da1` and the testbench of commit `c3c9d16`.
+gave SIGNOFF PASS on its layout of run 19, built from the RTL of commit
+`8a06a4f` (`runs/dtu_handler_signoff.rst`). The top level `dtu_top` is
+placed, clock-treed and routed, but its routing is not clean, so the design
+as a whole is not signed off. Top figures come from run 26 on the flow of
+commit `150f389` with the handler's run 18 views (`runs/dtu_top_route.rst`);
+bench figures from the testbench of commit `c3c9d16`.
 
 | Target | Limit | Handler | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, OCV | slack >= 0 | +145.7 ps | -66.7 ps (+44.9 ps placed) | handler: sign-off of run 18; top: sign-off timing of run 24, placement run 14 |
-| Hold at FF | slack >= 0 | +8.1 ps | -7.3 ps | sign-off of handler run 18; top: sign-off timing of run 24 |
-| Scan shift at 10 ns | slack >= 0 | +4.51 ns setup | -37.5 ps setup | sign-off of handler run 18; top: run 24 |
-| Walk step slack after placement | >= 100 ps | +195.8 ps | | handler run 18 |
+| Setup at SS, 1.25 ns, OCV | slack >= 0 | +64.5 ps | -102.0 ps (+44.9 ps placed) | handler: sign-off of run 19; top: sign-off timing of run 26, placement run 14 |
+| Hold at FF | slack >= 0 | +17.7 ps | -129.8 ps | handler run 19; top run 26 |
+| Scan shift at 10 ns | slack >= 0 | +4.48 ns setup | -28.3 ps setup | handler run 19; top run 26 |
+| Walk step slack after placement | >= 100 ps | +193.5 ps | | handler run 19 |
 | Host write throughput | >= 51.2 GB/s | 51.20 GB/s | | `test=workload` on RTL |
 | First write after last beat | <= 15 + n cycles | 11 + n worst | | `test=ckpt_skip` on RTL |
-| Static IR drop | 1% handler, 2% top | 0.30% | not run | sign-off of handler run 18 |
-| SLVT share | <= 35% | 1.46% routed | 0.4% synthesized | `make handler-vt-share`; top: `runs/cells.rst` |
-| Cells | 24,000 / 17,000 / 209,000 | 20,318 | 39,278 | total 201,814, `runs/cells.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | 28, 18 | 28, 20 | `signoff --only mutants` |
+| Static IR drop | 1% handler, 2% top | 0.39% | not run | handler run 19 |
+| SLVT share | <= 35% | 1.46% routed | 0.4% synthesized | `make handler-vt-share` (run 18); top: `runs/cells.rst` |
+| Cells | 24,000 / 17,000 / 209,000 | 20,271 | 39,278 | total 201,438 (handler from run 19), `runs/cells.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | 28, 19 | 28, 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | `signoff --only coverage` |
-| Scan shift through every chain | every bit | 2 chains of 3,378 flops, 0 mismatches | not run | `make handler-scan-shift` |
-| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | 16,281 router markers; DRC and LVS not run | handler run 18; top run 24 |
+| Scan shift through every chain | every bit | 2 chains of 3,378 flops, 0 mismatches | not run | `make handler-scan-shift` (run 18) |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | 1,645 router markers; DRC and LVS not run | handler run 19; top run 26 |
 
 Closed:
 
@@ -50,11 +49,11 @@ Closed:
 
 Open:
 
-- The top level: global routing still overflows by 8,875 tracks after the tree (run 25), mostly in the north strip west of the first merge stage and at the inside corner, so the routed top of run 24 has 16,281 router markers, and its GDS is not clean; see `runs/dtu_top_route.rst`. Its sign-off timing on that layout misses setup on the far handlers' scan inputs (-66.7 ps) and hold on `pl_valid` (-7.3 ps), and 678 pins miss the slew limit. Every check that needs a clean layout stands in `signoff/pending`.
-- The top's crossings check fails on `rst_n`: synthesis builds the test-mode bypass of the core reset synchronizer with a redundant term that wires `rst_n` past it (`runs/dtu_top_crossings.rst`).
+- The top level: run 26 routes completely but leaves 1,645 router markers (1,252 where the host pins meet the notch's obstruction, 289 on grid ends at the die edges), global routing after the tree still overflows by 2,909 tracks, and extraction refuses the layout. Its clock tree came out about 200 ps later than in run 25 for no cause found yet, and hold repair stopped at its limit. Sign-off timing on it misses setup on the far handlers' scan inputs (-102.0 ps) and hold on the fill inputs (-129.8 ps). Every check that needs a clean layout stands in `signoff/pending`; see `runs/dtu_top_route.rst`.
+- The top's crossings check passes on its synthesized netlist since the reset bypass was rebuilt (`runs/dtu_top_crossings.rst`); it has not run on a routed top.
+- The handler's port skew is 59.5 ps against a limit of 62.5 ps in run 19.
 - Flat timing across the hierarchy and the summed IR drop of both levels are not run, since the top has no routed layout.
 - The walk step's two forms are proved equal at the walk unit's ports (k-induction on z3 under the handler's three rules, with the equivalence checker proving the netlist against its RTL), not at the handler's ports: with the checkpoint data free at the SRAM pins, an entry whose index is not below its count makes the two forms write differently. The specification forbids such entries.
-- Hold at the handler's input ports has 8 ps of margin at sign-off.
 - The ECO revision is not built. Its rule is in the plan.
 - RTL freeze is not declared.
 
