@@ -268,7 +268,8 @@ Code Event
 ==== ================================================================
 1    packet's slot is not programmed
 2    packet's checkpoint entry is out of range (offset / interval >= E)
-3    packet's checkpoint entry is not valid
+3    packet's checkpoint entry is not valid, or an index in it is not
+     below its count
 4    payload bytes lie beyond the end of the datatype
 5    fill refused (slot or entry out of range)
 6    packet length and beats disagree
@@ -331,7 +332,12 @@ Packet walk
 For a packet with slot ``s``, offset ``T`` and length ``L`` the handler:
 
 1. Checks that the slot is programmed (code 1), that ``T >> interval`` is
-   below E (code 2), and that the entry is valid (code 3). On an error the
+   below E (code 2), and that the entry is valid (code 3). An entry whose
+   ``idx0``, ``idx1`` or ``idx2`` is not below ``c0``, ``c1`` or ``c2`` of
+   the slot as the packet took it with its header counts as not valid
+   (code 3), because a fill that crossed a commit can leave an entry of the
+   slot's old descriptor. The check is made when the packet reads the
+   entry, and a fill is stored whatever its indices are. On an error the
    packet is dropped with no host write and its message is logged.
 2. Loads the walk state from the entry, adding the message's base address
    to both offsets. The current block is the entry's, and its packed start is

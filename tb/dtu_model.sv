@@ -441,11 +441,9 @@ package dtu_model_pkg;
         messages.push_back($sformatf("access to core register %h had no wait state", item.addr));
     endfunction
 
-    // Build a fill word
-    function bit [127:0] make_fill(int slot, int entry);
+    // Pack a fill word
+    function bit [127:0] fill_word(int slot, int entry, entry_t state);
       bit [127:0] value;
-      entry_t     state;
-      state = state_at(slots[slot], longint'(entry) << interval);
       value = '0;
       value[31:0] = state.block_off[31:0];
       value[63:32] = state.row_off[31:0];
@@ -456,6 +454,11 @@ package dtu_model_pkg;
       value[123:116] = entry[7:0];
       value[126:124] = slot[2:0];
       return value;
+    endfunction
+
+    // Build a fill word from the slot
+    function bit [127:0] make_fill(int slot, int entry);
+      return fill_word(slot, entry, state_at(slots[slot], longint'(entry) << interval));
     endfunction
 
     // Store or refuse a fill
@@ -568,13 +571,19 @@ package dtu_model_pkg;
         return;
       end
       entry = table_entries[packet.slot][entry_index];
+      slot = slots[packet.slot];
       if (!entry.valid) begin
         packet.error = 3;
         return;
       end
 
+      // refuse an index not below its count
+      if (entry.idx0 >= slot.c0 || entry.idx1 >= slot.c1 || entry.idx2 >= slot.c2) begin
+        packet.error = 3;
+        return;
+      end
+
       // load the entry state
-      slot = slots[packet.slot];
       next_plane = slot.s2 - longint'(slot.c1 - 1) * slot.s1;
       idx0 = entry.idx0;
       idx1 = entry.idx1;

@@ -1379,6 +1379,7 @@ module dtu_tb;
     wait_idle();
     check_errors();
     void'(send(4, 1, 64, 64));
+    stale_indices();
 
     note("code 4: bytes beyond the datatype");
     void'(send(3, 0, total_bytes(good) - 10, 30));
@@ -1488,6 +1489,66 @@ module dtu_tb;
     wait_idle();
 
     sweep_table();
+  endtask
+
+  // Fill entries of slot 1 with an index not below its count
+  // Each level gets its count, the count plus one, bit 11 alone and all
+  // ones, in entries 3 to 14. The offsets follow from the indices, as an
+  // entry of a larger old descriptor would hold them.
+  task automatic stale_indices();
+    slot_t  value;
+    entry_t state;
+    int     entry;
+    int     count;
+    int     index;
+
+    note("code 3: entry index not below its count");
+    value = model.slots[1];
+    for (int level = 0; level < 3; level++)
+      for (int variant = 0; variant < 4; variant++) begin
+        entry = 3 + 4 * level + variant;
+        state = state_at(value, longint'(entry) << model.interval);
+        count = (level == 0) ? value.c0 : (level == 1) ? value.c1 : value.c2;
+        case (variant)
+          0: index = count;
+          1: index = count + 1;
+          2: index = 2048;
+          default: index = 4095;
+        endcase
+        case (level)
+          0: state.idx0 = index;
+          1: state.idx1 = index;
+          default: state.idx2 = index;
+        endcase
+        state.row_off = longint'(state.idx2) * value.s2 + longint'(state.idx1) * value.s1;
+        state.block_off = state.row_off + longint'(state.idx0) * value.s0;
+        fill_queue.push_back(model.fill_word(1, entry, state));
+      end
+    wait_fills();
+
+    // read each entry with its own message
+    for (int level = 0; level < 3; level++)
+      for (int variant = 0; variant < 4; variant++) begin
+        dtu_packet packet;
+        entry = 3 + 4 * level + variant;
+        packet = send(8 + 4 * level + variant, 1, (longint'(entry) << model.interval) + rand_range(0, 63),
+                      rand_range(1, 40));
+        wait_idle();
+        if (packet.error != 3)
+          fail($sformatf("stale entry %0d: model predicts code %0d, not 3", entry, packet.error));
+        check_errors();
+      end
+
+    // Refill entry 3 from the slot, and fill entry 16, whose indices are all one below their counts.
+    note("good entries after the stale ones");
+    fill_queue.push_back(model.make_fill(1, 3));
+    fill_queue.push_back(model.make_fill(1, 16));
+    wait_fills();
+    void'(send(4, 1, (3 << model.interval) + 5, 60));
+    wait_idle();
+    void'(send(4, 1, 16 << model.interval, int'(total_bytes(value)) - (16 << model.interval)));
+    wait_idle();
+    check_errors();
   endtask
 
   // Probe every entry of the table, one packet at a time

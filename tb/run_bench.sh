@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Build the top-level testbench once and run every run
+# Pass a build folder to use one other than build/tb/bench
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-work=build/tb/bench
+work=${1:-build/tb/bench}
 mkdir -p "$work"
 
 runs=(

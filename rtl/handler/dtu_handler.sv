@@ -266,8 +266,13 @@ module dtu_handler #(
     end
   end
 
-  assign check_error = check_valid & ~(check_slot & check_range & look_flag);
-  assign start = check_valid & check_slot & check_range & look_flag;
+  // A fill that crossed a commit can leave an entry of the old descriptor
+  // valid, so the entry's indices are held against the slot's counts here.
+  logic entry_fits;
+
+  assign entry_fits = (look_data[91:80] < count0) & (look_data[103:92] < count1) & (look_data[115:104] < count2);
+  assign check_error = check_valid & ~(check_slot & check_range & look_flag & entry_fits);
+  assign start = check_valid & check_slot & check_range & look_flag & entry_fits;
 
   always_comb begin
     if (~check_slot) begin
