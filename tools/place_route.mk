@@ -12,4 +12,9 @@ export HANDLER_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 
 
 # Top clock tree options
 # The same bound as the handler's, for the top's registers on port paths.
-export TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50
+# With repeaters at most 100 um apart and a BUFx24 root the tree's registers
+# came 140 ps earlier than with the defaults (880 against 1,020 ps at the
+# slow corner on placement estimates), since the handlers' clock pins could
+# be reached sooner.
+export TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50 \
+  -distance_between_buffers 100 -root_buf BUFx24_ASAP7_75t_R
