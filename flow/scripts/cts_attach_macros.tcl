@@ -139,6 +139,17 @@ foreach entry $::detached_clock_pins {
   }
   $iterm disconnect
   $iterm connect $best
+
+  # Give the chosen net a strong driver
+  # The SRAM's clock pin can lie 50 um from the net's buffer, and with a
+  # leaf's own size the routed clock edge at the typical corner came out at
+  # 77 ps at the leaf's registers, over sign-off's 60 ps.
+  foreach driver [$best getITerms] {
+    set cell [$driver getInst]
+    if {[$driver isOutputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+      $cell swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+    }
+  }
   estimate_parasitics -placement
   puts [format "Clock tree: %s/%s on %s, hold to repair %.0f, setup %.1f" $inst_name $pin_name [$best getName] \
     $best_hold $best_setup]
