@@ -112,7 +112,9 @@ ahb_hresp            out   1      0 OKAY, 1 ERROR
 Scan chains 0 to 15 run through the handlers (chain ``2h`` and ``2h+1``
 through ``u_handler<h>``), chains 16 to 18 through the top's ``clk`` flops
 and chain 19 through its ``hclk`` flops. In RTL ``scan_out`` is tied low and
-``scan_in`` is unread, because the chains are stitched in the layout.
+``scan_in`` is unread, because the chains are stitched in the layout. Outside
+scan shift the scan outputs carry no defined value, and the system must not
+sample them.
 
 Payload stream
 ~~~~~~~~~~~~~~

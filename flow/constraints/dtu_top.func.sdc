@@ -63,8 +63,22 @@ set_output_delay {*}$core -min 0 [get_ports {cpl_valid cpl_msg[*]}]
 set core_test_in [get_ports [concat {scan_en test_mode} $core_scan_in]]
 set_input_delay {*}$core -max 625 $core_test_in
 set_input_delay {*}$core -min 0 $core_test_in
+# With scan_en at 0 every scan flop takes its D input, so in this mode the
+# handlers' scan inputs (chains 0 to 15) reach no register. The handler's
+# sign-off equivalence check proves its netlist with scan_en at 0 equal to
+# the RTL, which does not read scan_in. Their setup paths are false here,
+# and hold stays timed.
+set handler_scan_in {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend handler_scan_in "scan_in\[$chain\]"
+}
+set_false_path -setup -from [get_ports $handler_scan_in]
 set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+# Outside scan shift the scan outputs carry no defined value, and the system
+# must not sample them, so their setup paths are false in this mode. Hold
+# stays timed.
+set_false_path -setup -to [get_ports scan_out*]
 
 # AHB-Lite slave
 set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
@@ -83,9 +97,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 # Core reset
 # rst_n is asserted without a clock and released through the reset
 # synchronizers, so it has no input delay. Bound it to one core period on its
-# way to the synchronizer clear pins and to the handshake outputs that it
-# forces low.
+# way to the synchronizer clear pins.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
+# On its way to the handshake outputs that it forces low, the receiver's own
+# budget of half a period comes on top.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] [expr {1250 + 625}]
 # A synchronized release has no removal window to hold.
 set_false_path -hold -from [get_ports rst_n]
 
