@@ -57,15 +57,22 @@ set notch_box [list $notch_x $notch_y [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$notch_box
 # The rails of the row below the notch lie across its edge, so on M1 and
 # M2 the obstruction starts 0.036 um higher to keep them whole.
+# The host pins end on the notch's edges, and the router holds a pin's wire
+# end to the end-of-line spacing from the obstruction. On each pin layer the
+# obstruction therefore starts 0.1 um past the edge that the layer's pins
+# meet. The gap runs across the layer's direction, so no wire fits along it.
 set layers 0
 set rail_clearance [top_dbu 0.036]
+set pin_clearance [top_dbu 0.1]
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
   lassign $notch_box x0 y0 x1 y1
-  if {[$layer getName] in {M1 M2}} {
-    incr y0 $rail_clearance
+  switch [$layer getName] {
+    M1 - M2 { incr y0 $rail_clearance }
+    M4 - M6 { incr x0 $pin_clearance }
+    M5 - M7 { incr y0 $pin_clearance }
   }
   odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
   incr layers

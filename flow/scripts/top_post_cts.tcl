@@ -33,7 +33,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Hold repair stopped at its default share of 20% of the instances (14,760
+# buffers) with the short paths between the gated branches and the port
+# inputs still in it, so it gets 30%.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

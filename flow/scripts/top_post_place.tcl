@@ -33,3 +33,6 @@ source [file join [file dirname [info script]] top_fanout.tcl]
 # Stitch the top's chains by location and buffer scan_en
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Give every port that switches a buffer of its own
+source [file join [file dirname [info script]] top_port_buffers.tcl]

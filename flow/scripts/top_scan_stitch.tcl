@@ -161,6 +161,16 @@ proc top_net_of {block iterm name} {
   return $net
 }
 
+# Find the port buffer on a port's net by the pin it meets there
+proc top_port_buffer {net pin} {
+  foreach iterm [$net getITerms] {
+    if {[string match port_buffer_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq $pin} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # Stitch each chain from its scan_in port to its scan_out port
 set old_nets {}
 set report [open $::env(RESULTS_DIR)/scan_chains_top.txt w]
@@ -175,10 +185,15 @@ dict for {chain order} $chains {
   }
 
   # Link the scan input to the first flop and each flop to the next
+  # A port buffer stays in front of the chain.
   set previous [$in_port getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     $in_port connect $previous
+  }
+  set in_buffer [top_port_buffer $previous A]
+  if {$in_buffer ne "NULL"} {
+    set previous [top_net_of $block [$in_buffer findITerm Y] "[$in_buffer getName]_net"]
   }
   set hops 0
   set last_leaf ""
@@ -200,11 +215,26 @@ dict for {chain order} $chains {
   # Let the last flop drive the scan output in place of the RTL's tie cell
   # or the last flop of an earlier stitch
   set old_net [$out_port getNet]
+  set out_buffer "NULL"
   if {$old_net ne "NULL"} {
-    $out_port disconnect
-    lappend old_nets [$old_net getName]
+    set out_buffer [top_port_buffer $old_net Y]
   }
-  $out_port connect $previous
+  if {$out_buffer ne "NULL"} {
+    set input [$out_buffer findITerm A]
+    $out_buffer setDoNotTouch 0
+    if {[$input getNet] ne "NULL"} {
+      lappend old_nets [[$input getNet] getName]
+      $input disconnect
+    }
+    $input connect $previous
+    $out_buffer setDoNotTouch 1
+  } else {
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      lappend old_nets [$old_net getName]
+    }
+    $out_port connect $previous
+  }
 
   set last [lindex $order end]
   if {[string match *stage1* [$last getName]]} {
