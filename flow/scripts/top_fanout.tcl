@@ -200,73 +200,10 @@ for {set bin 0} {$bin < $bin_count} {incr bin} {
   }
 }
 
-# Put every lane on an M7 track of its own
-# Bins of 1 um hold 15 M7 tracks, but those under a power strap only about
-# five, and in run 27 five pairs of climbs shared a track over the whole
-# height of H0, which the router could not part. All lanes, requests and
-# crossings together, keep their order and go onto the free tracks over H0
-# at an even pitch.
-set m7 [[[ord::get_db] getTech] findLayer M7]
-set strap_zones {}
-foreach supply [$block getNets] {
-  if {[$supply getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$supply getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box yMin] < $hub_y0_dbu && [$box yMax] > $south_y1_dbu} {
-        lappend strap_zones [list [expr {[$box xMin] - round(0.064 * $dbu)}] [expr {[$box xMax] + round(0.064 * $dbu)}]]
-      }
-    }
-  }
-}
-set free_tracks {}
-foreach track [[$block findTrackGrid $m7] getGridX] {
-  if {$track < round($first_um * $dbu) || $track > round($last_um * $dbu)} {
-    continue
-  }
-  set clear 1
-  foreach zone $strap_zones {
-    if {$track >= [lindex $zone 0] && $track <= [lindex $zone 1]} {
-      set clear 0
-      break
-    }
-  }
-  if {$clear} {
-    lappend free_tracks $track
-  }
-}
-set all_lanes {}
-foreach x_um $request_lanes {
-  lappend all_lanes [list request [llength $all_lanes] $x_um]
-}
-foreach x_um [lrange $lanes 0 [expr {$lane_count - 1}]] {
-  lappend all_lanes [list crossing [llength $all_lanes] $x_um]
-}
-set track_count [llength $free_tracks]
-set lane_total [llength $all_lanes]
-if {$lane_total > $track_count} {
-  utl::error FLW 932 "$lane_total lanes over H0 but only $track_count free M7 tracks"
-}
-set request_tracks {}
-set crossing_tracks {}
-set rank 0
-foreach entry [lsort -real -index 2 $all_lanes] {
-  set track [lindex $free_tracks [expr {int(($rank + 0.5) * $track_count / $lane_total)}]]
-  if {[lindex $entry 0] eq "request"} {
-    dict set request_tracks [lindex $entry 1] $track
-  } else {
-    dict set crossing_tracks [expr {[lindex $entry 1] - [llength $request_lanes]}] $track
-  }
-  incr rank
-}
-puts "Hub lanes: $lane_total lanes on $track_count free M7 tracks over H0,\
-  [llength $strap_zones] strap zones left out"
-
 set lane 0
-foreach entry $crossing {
+foreach entry $crossing x_um [lrange $lanes 0 [expr {$lane_count - 1}]] {
   lassign $entry net direction loads
-  set x [dict get $crossing_tracks $lane]
+  set x [expr {round($x_um * $dbu)}]
   set first [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_first_$lane"]
   set second [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_second_$lane"]
   set middle [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_mid"]
@@ -297,9 +234,8 @@ puts "Hub crossings: $lane nets get a pair of repeaters across H0, $down down an
 
 set hub_bottom_y [expr {$hub_y0_dbu + round(2.0 * $dbu)}]
 set led 0
-foreach request $requests {
+foreach request $requests x_um $request_lanes {
   lassign $request iterm pin_x
-  set lead_x [dict get $request_tracks $led]
   set net [$iterm getNet]
   set name "u_handler0_lead_$led"
   set foot [odb::dbInst_create $block $buffer_master "${name}_foot"]
@@ -313,7 +249,7 @@ foreach request $requests {
   [$lead findITerm A] connect $climb
   [$lead findITerm Y] connect $net
   top_place_kept $foot [expr {round($pin_x * $dbu)}] [expr {$south_y1_dbu - round(2.0 * $dbu)}]
-  top_place_kept $lead $lead_x $hub_bottom_y
+  top_place_kept $lead [expr {round($x_um * $dbu)}] $hub_bottom_y
   $climb setDoNotTouch 1
   incr led
 }
