@@ -106,7 +106,7 @@ signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
 	$(SIGNOFF) signoff/dtu_top.toml
 
-signoff: signoff-top handler-own-checks reset-x reset-x-fault
+signoff: signoff-top handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload
@@ -142,6 +142,7 @@ HANDLER_SDC := flow/constraints/dtu_handler.flow.sdc
 TOP_NETLIST := $(TOP_SYNTH)/dtu_top.v
 TOP_SDC := $(TOP_SDC_FUNC)
 include flow/flow.mk
+include flow/checks/checks.mk
 
 # Walk step: serial form against the restructured one
 .PHONY: walk-equiv
