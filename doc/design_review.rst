@@ -108,8 +108,10 @@ fix only once it passes.
      - high
      - Each entry has a valid flag, cleared by reset, by a commit and by an
        interval write. Packets with an unprogrammed slot or an entry out of
-       range or not valid are dropped and logged. Fills out of range and
-       zero-size descriptors are refused.
+       range or not valid are dropped and logged, and so are packets whose
+       entry holds an index not below its count, which a fill that crossed
+       a commit can leave. Fills out of range and zero-size descriptors are
+       refused.
      - ``test=errors``
    * - R11
      - H7's request pins faced the die edge with no top area beyond it, and

@@ -82,3 +82,50 @@ walk step after placement        >= 100 ps    +195.8 ps  +193.5 ps
 
 The setup margin fell and port skew came within 3 ps of its limit, which a
 small netlist change moved this far. Both need watching in the next runs.
+
+Runs 20 and 21: checkpoint entries held against the counts
+-----------------------------------------------------------
+
+A fill that crosses a commit to its slot may be stored after the clear, so
+an entry of the slot's old descriptor can stay valid under the new one. An
+index at or beyond its count would then walk outside the datatype, and the
+serial and restructured walk steps write differently there. The handler
+now drops such a packet with error code 3 (``entry_fits`` in
+``dtu_handler``), as the specification's packet walk says. The handler was
+synthesized and laid out again (run 20, 20,460 cells from synthesis).
+
+Run 20 passed every check but two. The clock check found 77 ps of clock
+slew at the typical corner on the 20 registers of one leaf, against 60 ps::
+
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 76.739 ps (at most 60), u_ckpt.valid[197]$_DFFE_PP_/CLK; 19 of 6758 pins over
+
+That leaf also clocks the checkpoint SRAM, whose clock pin lies 50 um
+from the leaf's BUFx6f: the hook after the tree hangs each SRAM on the tree
+net that leaves the least hold to repair. The hook now gives the chosen
+net a BUFx16f. The record check failed too, because the cell area had grown
+by 2.2% over the recorded run 19.
+
+Run 21 is run 20 with that driver, from the tree on. It was signed off
+with ``--record``, so its figures are now in ``runs/signoff.csv``::
+
+    SIGNOFF PASS dtu_handler: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+================================ ============ ========== ==========
+Figure                           Limit        Run 19     Run 21
+================================ ============ ========== ==========
+setup slack, func, SS            >= 0         +64.5 ps   +46.4 ps
+hold slack, func, FF             >= 0         +17.7 ps   +11.3 ps
+setup slack, shift, SS           >= 0         +4.48 ns   +4.49 ns
+port skew                        <= 62.5 ps   59.5 ps    25.0 ps
+clock slew at typical            <= 60 ps     31.5 ps    33.3 ps
+static IR drop                   <= 1%        0.39%      0.30%
+power on the workload            none         21.9 mW    22.1 mW
+placed cells                     none         28,173     28,997
+mutants caught, all and control  26/30,       28/30,     27/30,
+                                 14/20        19/20      19/20
+================================ ============ ========== ==========
+
+The surviving mutants of this draw are listed in the testbench's notes.
+The DRC deck ran on 39 of the die's 192 windows, as in the runs before.

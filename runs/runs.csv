@@ -20,3 +20,5 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 25,dtu_top,39278,slave keeps its slot multiplexer; buffers below H0 request pins and on ports that meet logic,grt,-134.5,-1187.0,10.0,6587,,,,,
 26,dtu_top,39278,host port claims the gates in front of its output pins; detailed routing bounded at ten rounds,route,-172.3,-1719.8,-131.0,3071,1645,12288,86684,-102.0,-129.8
 19,dtu_handler,20271,reset bypass rebuilt as an OR (RTL of dtu_reset_sync),final,38.4,0,,14,0,,28173,64.5,17.7
+20,dtu_handler,20460,checkpoint entries checked against the counts (RTL of dtu_handler),final,60.3,0,,,0,4644,,80.7,16.0
+21,dtu_handler,20460,run 20 with a BUFx16f on the net that clocks each SRAM,final,,0,,,0,4651,28997,46.4,11.3
