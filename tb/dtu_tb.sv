@@ -1380,6 +1380,7 @@ module dtu_tb;
     check_errors();
     void'(send(4, 1, 64, 64));
     stale_indices();
+    lone_entries(good);
 
     note("code 4: bytes beyond the datatype");
     void'(send(3, 0, total_bytes(good) - 10, 30));
@@ -1549,6 +1550,63 @@ module dtu_tb;
     void'(send(4, 1, 16 << model.interval, int'(total_bytes(value)) - (16 << model.interval)));
     wait_idle();
     check_errors();
+  endtask
+
+  // Fill one entry of a cleared slot and read its neighbours
+  // Every entry of slot 0 is filled before the clearing commit, so that each
+  // neighbour holds an in-range state and only its flag can give code 3. An
+  // entry never filled can hold indices of 4095 (from a start of all ones),
+  // which give code 3 whatever its flag. Entry 22 and its complement take
+  // every index bit once as 0 and once as 1. A mutant of entry 22's fill
+  // match had survived the table sweep.
+  task automatic lone_entries(slot_t restore);
+    slot_t     wide;
+    dtu_packet packet;
+    longint    previous;
+    int        lone[2];
+
+    note("code 3: neighbours of a lone filled entry");
+    wide = make_slot(8, 8, 4, 40, 24, 56, 64, 512, 4096);
+    program_slot(0, wide);
+    queue_slot_fills(0);
+    wait_fills();
+
+    lone[0] = 22;
+    lone[1] = (model.entries - 1) ^ 22;
+    foreach (lone[pick]) begin
+      // clear the flags and fill one entry
+      program_slot(0, wide);
+      fill_queue.push_back(model.make_fill(0, lone[pick]));
+      wait_fills();
+      note($sformatf("entry %0d filled alone", lone[pick]));
+
+      // read each neighbour one index bit away
+      for (int flip = 1; flip < model.entries; flip <<= 1) begin
+        previous = writes_seen;
+        packet = send(4, 0, (longint'(lone[pick] ^ flip) << model.interval) + rand_range(0, 63), rand_range(1, 40));
+        wait_idle();
+        if (packet.error != 3)
+          fail($sformatf("entry %0d beside lone entry %0d: model predicts code %0d, not 3", lone[pick] ^ flip,
+                         lone[pick], packet.error));
+        if (writes_seen != previous)
+          fail($sformatf("entry %0d beside lone entry %0d: %0d host writes, expected none", lone[pick] ^ flip,
+                         lone[pick], writes_seen - previous));
+        check_errors();
+      end
+
+      // read the filled entry
+      packet = send(4, 0, (longint'(lone[pick]) << model.interval) + rand_range(0, 63), rand_range(1, 40));
+      wait_idle();
+      if (packet.error != 0 || packet.writes.size() == 0)
+        fail($sformatf("lone entry %0d: model predicts code %0d and %0d writes", lone[pick], packet.error,
+                       packet.writes.size()));
+      check_errors();
+    end
+
+    // restore slot 0 for the checks that follow
+    program_slot(0, restore);
+    queue_slot_fills(0);
+    wait_fills();
   endtask
 
   // Probe every entry of the table, one packet at a time
