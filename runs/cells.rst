@@ -78,10 +78,17 @@ The total is the top's cells other than the eight handler instances plus
 eight handlers. The handler is 15% under its plan and the top 2.3 times
 over it, for the reasons given above. Both stay under sign-off's ceiling
 (1.5 times the locked 48,000 and 34,000), and the total under its plan.
-After layout the handler has 28,956 placed cells (run 18, scan flops, clock tree and hold buffers included, taps and fill
-left out, as sign-off counts them)
-and the top 82,828 cells with taps (run 14 of the top).
+After layout the handler had 28,956 placed cells (run 18, scan flops,
+clock tree and hold buffers included, taps and fill left out, as sign-off
+counts them) and the top 82,828 cells with taps (run 14 of the top).
 
 After the reset bypass was rebuilt (commit ``8a06a4f``) the handler
 synthesizes to 20,271 cells (sign-off figure ``synth_cells`` of run 19), so
 the total with the top's 39,278 is 201,438.
+
+With the check of each checkpoint entry's indices against the counts
+(commit ``70eec4d``) the handler synthesizes to 20,460 cells (20,456 by
+sign-off's count, run 21), and the top, synthesized against the views of
+that handler, to 39,361. The total is 39,361 plus eight times 20,460,
+203,041 against the plan's 209,000. After layout the handler has 28,997
+placed cells (run 21).

@@ -449,50 +449,120 @@ already showed after run 26's tree. Which logic the 69 ports meet, after
 run 25 gave a buffer to every port that met logic at placement, was not
 looked into.
 
+Runs 27 to 31
+-------------
+
+Run 26 left three kinds of router markers that the layout caused itself,
+a clock tree that reached the top's registers only after 1,020 ps, hold
+repair at its limit, and ports that sign-off found without a buffer. Runs
+27 to 31 read the handler's views of run 20 (runs 27 and 28) and run 21
+(from run 29 on), whose abstract is the same.
+
+* The notch's obstruction now starts 0.1 um past the edge that each pin
+  layer's host pins meet (M5 and M7 on the south edge, M4 and M6 on the west
+  edge), so that each pin's wire end keeps the end-of-line spacing. The gap
+  runs across the layer's direction, so no wire fits along it.
+* The core stops one row short of the die's south and north edges, so the
+  rails, straps and grid vias stay inside the die.
+* Every port that switches gets a buffer at its pin after the chains are
+  stitched (1,465 ports), and the restitch after the tree keeps them. The
+  ports that met only flops had none before, which left 69 ports without a
+  buffer at sign-off and put the fill inputs out of hold repair's reach.
+* Probes of the tree builder on run 26's placement showed that the top's
+  registers are balanced to the handlers' clock pins plus the handlers' own
+  latency (about 400 ps), and that the pins came late. With repeaters at
+  most 100 um apart and a BUFx24 root, the registers came at 880 ps
+  instead of 1,020 ps. Cloning the clock gates, smaller sink clusters and
+  a non-default rule on the whole tree changed nothing, and the same
+  options on the handler's tree gave no earlier registers there.
+* In the functional mode the handlers' scan inputs reach no register, so
+  their setup paths are false (the handler's sign-off equivalence check
+  proves its netlist with ``scan_en`` at 0 equal to the RTL, which does not
+  read ``scan_in``), and so are the scan outputs', which carry no defined
+  value outside scan shift. Hold stays timed on both.
+
+=== ============================================ ===== ======= ====== ======= ======== ============
+Run Change                                       Stage WNS ps  TNS ps Hold ps Overflow Hold buffers
+=== ============================================ ===== ======= ====== ======= ======== ============
+27  pins clear of the notch, core inset, port    trial -430.2  -19735 +19.6   1,857
+    buffers, faster tree, scan_in false path     cts   -132.8  -457   +2.9             14,760 (limit)
+                                                 route                        168
+28  scan_out false path, hold repair to 30% of   cts   +3.9    0      +10.0            9,337
+    the instances, each lane on an M7 track      grt                          2,939
+                                                 route                        13,963
+29  run 28 without the track assignment,         cts   +41.6   0      +10.0            4,455
+    handler run 21                               grt                          2,517
+                                                 route                        13,476
+30  300 crossings in the channel beside H0       cts   +28.4   0      +10.1            10,382
+                                                 grt                          5,625
+                                                 route                        13,096
+31  run 30's tree, M7 over H0 kept a third back  grt                          21,182
+=== ============================================ ===== ======= ====== ======= ======== ============
+
+WNS, TNS and hold after the tree are the flow's figures on placement
+estimates after the hook's repair, at both corners. For stage ``route`` the
+overflow column gives the router's violations after the last round that
+ran. Run 27 finished its ten rounds with 168 markers by the router's final
+count: none at the host pins or the die's edges, 47 shorts, 40 spacing
+markers along the handlers' south edges, and a few pairs of climbs over H0.
+Its results were lost before its final stage, because an edit of the
+functional constraints cleared the level's results, as the flow does for a
+new netlist or constraints. Runs 28 to 30 were stopped after two or three
+rounds, and run 31 after global routing.
+
+Run 29 has the best tree so far. The flow's summary gives a latency of 391
+to 775 ps, 861 endpoints missed hold before repair and 4,455 hold buffers
+mended them, and setup and hold are met on estimates at both corners.
+
+What keeps the top from routing clean is the climbs over H0. Over a
+handler M7 is the only signal layer, so a climb there cannot jog: M6 is the
+handler's and M8 lies above the top's routing layers. A climb holds the
+track that it is first given over H0's whole height, and two climbs first
+given one track short along all of it, which no later round undoes. Run 26
+had five such pairs, run 27 a few, and runs 28 to 30 some fifty-five each
+(12,817 of run 30's 13,096 violations are M7 shorts). Neither an even
+pitch of one lane per free track (run 28), nor 300 of the 888 crossings
+moved into the channel beside H0 (run 30), nor a third of M7's capacity
+over H0 held back from global routing (run 31, which overflowed by 21,182
+tracks) cured it, and all three were taken out again. The flow stands as
+in run 29.
+
 Not done or not checked
 -----------------------
 
-* Detailed routing is not clean. Run 26 ended with 1,645 markers by the
-  router's checker, against 16,281 in run 24. Of them 1,252 lie at the host
-  pins against the notch's obstruction. Pins that stop short of the notch's
-  edge, or an obstruction that starts a little beyond it on the pin layers,
-  would clear them, but either changes how the pins meet the host
-  interface block. The five pairs of nets that share an M7 track over H0
-  need every wire that climbs over H0 kept on a track of its own, the
-  lanes of H0's leads and crossings as well as the wires that repair
-  adds. Neither was tried.
-* The overflow left after the tree (2,909 tracks) lies in the north strip
-  where the host port's guide meets the first merge stage's, in the hub
-  just above H0 and at the west end of the south distribution registers.
-  None of it was worked on.
-* Run 26's tree is about 200 ps later than run 25's, hold repair reached its
-  limit of buffers, and the flow's estimate after the tree misses hold by
-  131 ps on the fill inputs. The cause was not found.
-* The far handlers' scan ports miss their functional budget of half the
-  period. At sign-off of run 24, ``scan_in[12]`` to ``scan_in[15]`` into H6
-  and H7 and ``scan_out[12]`` and ``scan_out[13]`` missed setup by up to
-  66.7 ps, and by 153.9 ps in the flow after the tree. In run 26 the miss
-  is 102.0 ps at sign-off and 172.3 ps after the tree. The input delay
-  counts from the top registers' mean arrival, 467 ps after H6's clock pin
-  in run 24, and H6's view asks
-  166 ps of setup at ``scan_in``, which leaves 286 ps for 650 um of wire.
-  The handler's view times ``scan_in`` although the functional mode holds
-  ``scan_en`` at 0. Either views that leave that arc out in the functional
-  mode or scan pins beside the far handlers would close it, and both lie
-  outside the top's flow.
-* In run 24, hold at the fast corner missed by 7.3 ps on ``pl_valid``
-  after extraction, where the flow's estimate had 10 ps to spare. In run 26
-  the fill inputs miss by far more, as above.
+* Detailed routing is not clean. The markers at the host pins and the die
+  edges are gone since run 27, but pairs of climbs over H0 still short
+  (see Runs 27 to 31). A climb over H0 would need its own M7 track from the
+  start: routing the climbs as pre-assigned wires, or fewer climbs over H0,
+  are the ways left. Neither was tried.
+* Global routing after the tree still overflows (2,517 tracks in run 29),
+  in the north strip where the host port's guide meets the first merge
+  stage's, in the hub just above H0 and at the west end of the south
+  distribution registers. None of it was worked on.
+* Run 26's later tree and its hold misses on the fill inputs (-131 ps at
+  the buffer limit) are answered by run 29's faster tree and the port
+  buffers (hold met on estimates with 4,455 buffers), but no routed layout
+  of runs 27 to 31 reached sign-off, so this is not shown after extraction.
+* The far handlers' scan inputs and the scan outputs missed their
+  functional budget in runs 24 and 26 (-102.0 ps at sign-off of run 26).
+  Their setup paths in the functional mode are now false, with the
+  reasons given above, and the shift mode still times them.
+* The output ``ck_credit`` missed setup at sign-off by 47.8 ps from
+  ``rst_n`` in run 26, through the gate that forces it low. That path now
+  has one core period plus the output's budget of half a period.
 * Setup in the shift mode missed by 37.5 ps in run 24 and by 28.3 ps in
   run 26 on the register reads from the crossing (``u_cfg_cdc.access_addr``
   to ``u_core_regs.access_rdata``) under the crossing bound of 1,250 ps.
-* The output ``ck_credit`` missed setup at sign-off by 47.8 ps from
-  ``rst_n`` in run 26. That path was not looked into.
+  Runs 27 to 31 did not reach sign-off, so this is not known for them.
+* The path from H0's ``req_valid`` through the hub's merge grant back to
+  its ``req_ready`` missed setup by 53.8 ps on estimates after run 27's
+  tree, and met in runs 28 to 30. It is a combinational round trip through
+  the top, which the handler's port budgets leave 250 ps for.
 * Sign-off's clock check was still auditing endpoints 27 minutes after the
   other two groups had ended on run 24, and it was stopped, so it gave no
   verdict. It was not run on run 26, and neither was the full sign-off
   run.
 * The grid's drop was not analysed, with the M7 straps at 21.6 um either.
-  431 vias at the die's north edge still stand past it.
-* The top reads the pinned copy of the handler's views. They matched the
-  handler flow's files when sign-off ran on runs 24 and 26.
+  Since run 27 the grid stays inside the die.
+* Runs 24 and 26 read a pinned copy of the handler's views. From run 27 on
+  the top reads the handler flow's own views.

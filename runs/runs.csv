@@ -22,3 +22,8 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 19,dtu_handler,20271,reset bypass rebuilt as an OR (RTL of dtu_reset_sync),final,38.4,0,,14,0,,28173,64.5,17.7
 20,dtu_handler,20460,checkpoint entries checked against the counts (RTL of dtu_handler),final,60.3,0,,,0,4644,,80.7,16.0
 21,dtu_handler,20460,run 20 with a BUFx16f on the net that clocks each SRAM,final,,0,,,0,4651,28997,46.4,11.3
+27,dtu_top,39361,pins clear of the notch; core inset; port buffers; faster tree; scan_in setup false in func,route,-132.8,-457.2,2.9,1857,168,,,,
+28,dtu_top,39361,scan_out setup false in func; hold repair to 30%; each lane on an M7 track (dropped),route,3.9,0,10.0,2939,13963,,,,
+29,dtu_top,39361,run 28 without the track assignment; handler run 21,route,41.6,0,10.0,2517,13476,,,,
+30,dtu_top,39361,300 crossings in the channel beside H0 (dropped),route,28.4,0,10.1,5625,13096,,,,
+31,dtu_top,39361,run 30 with M7 over H0 kept a third back in global routing (dropped),grt,,,,21182,,,,,
