@@ -11,49 +11,53 @@ register port. It is built in ASAP7 for 800 MHz at the SS corner.
 
 ![Placed top level](runs/dtu_top_3_place.png)
 
-The picture is the placed top level of run 14 in `runs/dtu_top_place.rst`.
+The picture is the placed top level of run 29, with its cell density, in
+`runs/dtu_top_route.rst`.
 
 ## Status
 
 The handler partition `dtu_handler` is signed off: the sign-off command
-gave SIGNOFF PASS on its layout of run 19, built from the RTL of commit
-`8a06a4f` (`runs/dtu_handler_signoff.rst`). The top level `dtu_top` is
-placed, clock-treed and routed, but its routing is not clean, so the design
-as a whole is not signed off. Top figures come from run 26 on the flow of
-commit `150f389` with the handler's run 18 views (`runs/dtu_top_route.rst`);
-bench figures from the testbench of commit `c3c9d16`.
+gave SIGNOFF PASS on its layout of run 21, built from the RTL of commit
+`70eec4d` with the flow of commit `449b0a5` (`runs/dtu_handler_signoff.rst`).
+The top level `dtu_top` is placed and clock-treed with timing met on
+estimates (run 29, flow of commit `2237f17`), but no run has routed it clean,
+so the design as a whole is not signed off. The top's figures after routing
+and sign-off timing still come from run 26 (`runs/dtu_top_route.rst`). Bench
+figures come from the testbench of commit `45882cc`.
 
 | Target | Limit | Handler | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 1.25 ns, OCV | slack >= 0 | +64.5 ps | -102.0 ps (+44.9 ps placed) | handler: sign-off of run 19; top: sign-off timing of run 26, placement run 14 |
-| Hold at FF | slack >= 0 | +17.7 ps | -129.8 ps | handler run 19; top run 26 |
-| Scan shift at 10 ns | slack >= 0 | +4.48 ns setup | -28.3 ps setup | handler run 19; top run 26 |
+| Setup at SS, 1.25 ns, OCV | slack >= 0 | +46.4 ps | +41.6 ps after the tree on estimates; -102.0 ps at sign-off of run 26 | handler: sign-off of run 21; top: run 29, run 26 |
+| Hold at FF | slack >= 0 | +11.3 ps | +10.0 ps after the tree on estimates; -129.8 ps at sign-off of run 26 | handler run 21; top runs 29 and 26 |
+| Scan shift at 10 ns | slack >= 0 | +4.49 ns setup | -28.3 ps setup at sign-off of run 26 | handler run 21; top run 26 |
+| Port skew | <= 62.5 ps | 25.0 ps | not run | handler run 21 |
 | Walk step slack after placement | >= 100 ps | +193.5 ps | | handler run 19 |
 | Host write throughput | >= 51.2 GB/s | 51.20 GB/s | | `test=workload` on RTL |
 | First write after last beat | <= 15 + n cycles | 11 + n worst | | `test=ckpt_skip` on RTL |
-| Static IR drop | 1% handler, 2% top | 0.39% | not run | handler run 19 |
+| Static IR drop | 1% handler, 2% top | 0.30% | not run | handler run 21 |
 | SLVT share | <= 35% | 1.46% routed | 0.4% synthesized | `make handler-vt-share` (run 18); top: `runs/cells.rst` |
-| Cells | 24,000 / 17,000 / 209,000 | 20,271 | 39,278 | total 201,438 (handler from run 19), `runs/cells.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | 28, 19 | 28, 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | `signoff --only coverage` |
+| Cells | 24,000 / 17,000 / 209,000 | 20,460 | 39,361 | total 203,041, `runs/cells.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | 28, 19 | 28, 20 | handler: `signoff --only mutants` after commit `45882cc`; top: before it |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | `signoff --only coverage` (handler run 21) |
 | Scan shift through every chain | every bit | 2 chains of 3,378 flops, 0 mismatches | not run | `make handler-scan-shift` (run 18) |
-| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | 1,645 router markers; DRC and LVS not run | handler run 19; top run 26 |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | 168 router markers (run 27); DRC and LVS not run | handler run 21; top run 27 |
 
 Closed:
 
 - Interface specification, plan, integration notes and review table in `doc/`.
 - RTL of both levels, the reference model and the twelve-run testbench, which passes on both levels' sign-off `bench` check (`make bench`).
-- The handler partition from synthesis to GDS with its LEF and per-corner Liberty views, signed off (SIGNOFF PASS, 28 checks passed, 6 not applicable).
-- The top level's floorplan, placement, clock tree and scan chains: L-shaped outline with a 23.5% notch, eight handlers, strips and hub as planned, chains 16 to 19 stitched after the tree.
-- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`). The placed handler's netlist is proved equal to the RTL in CI.
+- The handler partition from synthesis to GDS with its LEF and per-corner Liberty views, signed off (SIGNOFF PASS, 27 checks passed, 7 not applicable).
+- The top level's floorplan, placement, clock tree and scan chains: L-shaped outline with a 23.5% notch, eight handlers, strips and hub as planned, chains 16 to 19 stitched after the tree, a buffer at every port that switches, and setup and hold met on estimates after the tree.
+- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist is proved equal to the RTL in CI.
 
 Open:
 
-- The top level: run 26 routes completely but leaves 1,645 router markers (1,252 where the host pins meet the notch's obstruction, 289 on grid ends at the die edges), global routing after the tree still overflows by 2,909 tracks, and extraction refuses the layout. Its clock tree came out about 200 ps later than in run 25 for no cause found yet, and hold repair stopped at its limit. Sign-off timing on it misses setup on the far handlers' scan inputs (-102.0 ps) and hold on the fill inputs (-129.8 ps). Every check that needs a clean layout stands in `signoff/pending`; see `runs/dtu_top_route.rst`.
-- The top's crossings check passes on its synthesized netlist since the reset bypass was rebuilt (`runs/dtu_top_crossings.rst`); it has not run on a routed top.
-- The handler's port skew is 59.5 ps against a limit of 62.5 ps in run 19.
-- Flat timing across the hierarchy and the summed IR drop of both levels are not run, since the top has no routed layout.
-- The walk step's two forms are proved equal at the walk unit's ports (k-induction on z3 under the handler's three rules, with the equivalence checker proving the netlist against its RTL), not at the handler's ports: with the checkpoint data free at the SRAM pins, an entry whose index is not below its count makes the two forms write differently. The specification forbids such entries.
+- The top level does not route clean. Over a handler M7 is the top's only signal layer, so a wire that climbs over H0 cannot jog, and pairs of climbs that were first given one track short along H0's whole height: a few pairs in run 27 (168 markers in all), some fifty-five in runs 28 to 30. Three cures were tried and dropped (`runs/dtu_top_route.rst`, Runs 27 to 31). Global routing after the tree overflows by 2,517 tracks. Every check that needs a clean layout stands in `signoff/pending`.
+- No routed top has reached sign-off since run 26, whose sign-off timing missed setup on the far handlers' scan inputs (-102.0 ps), the reset's way to `ck_credit` (-47.8 ps) and a crossing read in the shift mode (-28.3 ps), and hold on the fill inputs (-129.8 ps). The constraints and the layout have answered the first two and the hold misses since, but that is shown only on estimates.
+- Flat timing and the summed IR drop run only on a routed top with sign-off's parasitics and IR maps, which do not exist yet. Flat timing on run 26's netlist and sign-off's parasitics missed setup by 75.6 ps and hold by 190.6 ps at SS, on the same paths as the top's own sign-off.
+- The top's crossings check passes on its synthesized netlist (`runs/dtu_top_crossings.rst`); it has not run on a routed top.
+- The walk step's two forms are proved equal at the walk unit's ports (k-induction on z3 under the handler's three rules, with the equivalence checker proving the netlist against its RTL). Since the handler refuses entries whose index is not below its count, the equivalence checker finds no difference at the handler's ports either, but it gives no proof there (no answer within its budget).
+- The handler's sign-off DRC ran on 39 of its 192 windows, as sign-off draws them.
 - The ECO revision is not built. Its rule is in the plan.
 - RTL freeze is not declared.
 
@@ -85,6 +89,7 @@ SIGNOFF PASS counts as signed off.
 | `make bench` | the testbench through the sign-off command on the RTL |
 | `make walk-equiv` | the walk step's serial form against its restructured form |
 | `make handler-own-checks` | scan shift simulation and SLVT share of the routed handler, with their bad inputs |
+| `make flat-timing`, `make ir-sum` | flat timing of the top with its eight handlers in every mode and corner, and the two levels' IR drop added per rail, after both sign-off runs |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (not yet run end to end) |
 
 `build/` holds every result and is never committed.
