@@ -18,22 +18,7 @@ set result_file [file join $out_dir result.txt]
 file delete $result_file
 set results [dict create mode $mode corner $corner complete 0]
 
-proc pass {rule message} {
-  global checked
-  incr checked
-  puts "PASS $rule: $message"
-}
-
-proc fail {rule message} {
-  global checked failures
-  incr checked
-  incr failures
-  puts "FAIL $rule: $message"
-}
-
-proc note {rule message} {
-  puts "NOTE $rule: $message"
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc write_results {} {
   global results result_file failures

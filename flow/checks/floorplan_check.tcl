@@ -8,18 +8,7 @@ set config_file $::env(CHECK_CONFIG)
 set failures 0
 set checked 0
 
-proc pass {rule message} {
-  global checked
-  incr checked
-  puts "PASS $rule: $message"
-}
-
-proc fail {rule message} {
-  global checked failures
-  incr checked
-  incr failures
-  puts "FAIL $rule: $message"
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # Read the settings of the level
 set settings [dict create]
