@@ -641,14 +641,21 @@ verdict() {
     *) echo "error $1" ;;
   esac
 }
+found() {
+  case $1 in
+    0) echo "no difference" ;;
+    2) echo "differ" ;;
+    *) echo "error $1" ;;
+  esac
+}
 echo
 say "results"
 echo "  restructured walk netlist against its RTL, checker, mode replace:    $(verdict $synth_status)"
 echo "  serial RTL against restructured netlist, checker, mode reset:        $(verdict $unit_status)"
 echo "  mutant serial RTL against restructured netlist, checker:             $(verdict $mutant_status)"
 echo "  serial RTL against restructured RTL, induction with the relation:    $([[ $proof_status == 0 ]] && echo pass || echo "fail ($proof_status)")"
-echo "  mutant serial RTL against restructured RTL, 12 cycles from reset:    $([[ $bmc_mutant_status == 0 ]] && echo "no difference" || echo "differ ($bmc_mutant_status)")"
-echo "  any entry (indices not checked), 12 cycles from reset:               $([[ $any_entry_status == 0 ]] && echo "no difference" || echo "differ ($any_entry_status)")"
+echo "  mutant serial RTL against restructured RTL, 12 cycles from reset:    $(found $bmc_mutant_status)"
+echo "  any entry (indices not checked), 12 cycles from reset:               $(found $any_entry_status)"
 echo "  whole handler, serial RTL against restructured netlist, checker:     $(verdict $handler_status)"
 echo "  run time $(( $(date +%s) - started )) s"
 echo
@@ -658,7 +665,7 @@ if [[ $proof_status == 0 && $synth_status == 0 ]]; then
   walk_proved=1
 fi
 can_fail=0
-if [[ $mutant_status == 1 && $bmc_mutant_status != 0 ]]; then
+if [[ $mutant_status == 1 && $bmc_mutant_status == 2 ]]; then
   can_fail=1
 fi
 
@@ -669,12 +676,27 @@ if [[ $walk_proved == 1 && $can_fail == 1 ]]; then
   say "  one reset cycle, from any power-up; every power-up of the restructured netlist acts as one of"
   say "  its RTL (mode replace)."
   say "  The mutant was told apart, so the comparison can fail."
-  if [[ $handler_status == 0 ]]; then
-    say "PROVED: the whole handler, in the packet rule shell, serial RTL against restructured netlist."
-  else
-    say "NOT PROVED: the whole handler at its ports ($(verdict $handler_status))."
-  fi
-  exit 0
+  # Exit 2 when the handler was asked for and the checker gave no answer,
+  # 1 when it found a difference or could not run, so that a caller of
+  # --handler never takes the walk proof alone for the handler's.
+  case $handler_status in
+    none)
+      say "NOT RUN: the whole handler at its ports (--handler not given)."
+      exit 0
+      ;;
+    0)
+      say "PROVED: the whole handler, in the packet rule shell, serial RTL against restructured netlist."
+      exit 0
+      ;;
+    2)
+      say "NOT PROVED: the whole handler at its ports (no answer)." >&2
+      exit 2
+      ;;
+    *)
+      say "FAILED: the whole handler at its ports ($(verdict $handler_status))." >&2
+      exit 1
+      ;;
+  esac
 fi
 if [[ $walk_proved == 1 ]]; then
   say "FAILED: the proof passed but the mutant was not told apart, so the comparison proves nothing" >&2
