@@ -608,6 +608,13 @@ reset_cycles: 4
 constants: {scan_en: 0, test_mode: 0}"
   handler_status=0
   check_job handler || handler_status=$?
+
+  # Show why the checker stopped short
+  if [[ $handler_status == 2 ]]; then
+    grep -h -o "registers without partner (none found): .*" handler.out | tail -1 | sed 's/^/  /'
+  elif [[ $handler_status == 1 ]]; then
+    say "waves of the difference in $work/handler/handler.vcd"
+  fi
 fi
 
 # Report the walk step slack of both forms
