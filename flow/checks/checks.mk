@@ -6,12 +6,12 @@ CHECKS_OUT = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 
 # Flat timing
-# The top's parasitics come from the sign-off command's extraction of the
-# top, one SPEF for each corner.
+# Both levels' parasitics come from the sign-off command's extraction, one
+# SPEF for each corner.
 FLAT_TOP_NETLIST ?= $(BUILD_DIR)/dtu_top/results/asap7/dtu_top/base/6_final.v
 FLAT_TOP_PARASITICS ?= $(BUILD_DIR)/signoff/dtu_top/parasitics
 FLAT_HANDLER_NETLIST ?= $(BUILD_DIR)/dtu_handler/results/asap7/dtu_handler/base/6_final.v
-FLAT_HANDLER_SPEF ?= $(BUILD_DIR)/dtu_handler/results/asap7/dtu_handler/base/6_final.spef
+FLAT_HANDLER_PARASITICS ?= $(BUILD_DIR)/signoff/dtu_handler/parasitics
 FLAT_MODES = func shift
 FLAT_CORNERS = SS TT FF
 FLAT_DIR = $(CHECKS_OUT)/flat_timing
@@ -34,7 +34,7 @@ flat-timing:
 	  echo "== flat timing: $(mode) at $(corner)"; \
 	  mkdir -p $(FLAT_DIR)/$(mode)_$(corner); \
 	  $(call flat_session,$(mode),$(corner),$(FLAT_DIR)/$(mode)_$(corner),\
-	    $(CHECKS_REPO)/flow/constraints/dtu_top.$(mode).sdc,$(FLAT_TOP_PARASITICS)/$(corner).spef,$(FLAT_HANDLER_SPEF)) \
+	    $(CHECKS_REPO)/flow/constraints/dtu_top.$(mode).sdc,$(FLAT_TOP_PARASITICS)/$(corner).spef,$(FLAT_HANDLER_PARASITICS)/$(corner).spef) \
 	    > $(FLAT_DIR)/$(mode)_$(corner)/session.log 2>&1; \
 	  grep -E '^(PASS|FAIL|NOTE|Flat timing)' $(FLAT_DIR)/$(mode)_$(corner)/session.log \
 	    || tail -5 $(FLAT_DIR)/$(mode)_$(corner)/session.log;))
@@ -54,14 +54,14 @@ flat-timing-bad:
 	  $(CHECKS_REPO)/flow/constraints/dtu_top.func.sdc > $(FLAT_BAD_DIR)/tight_clock.sdc
 	grep -q '^create_clock -name clk -period $(FLAT_BAD_PERIOD) ' $(FLAT_BAD_DIR)/tight_clock.sdc
 	! $(call flat_session,func,TT,$(FLAT_BAD_DIR)/tight_clock,$(FLAT_BAD_DIR)/tight_clock.sdc,\
-	  $(FLAT_TOP_PARASITICS)/TT.spef,$(FLAT_HANDLER_SPEF)) > $(FLAT_BAD_DIR)/tight_clock.log 2>&1
+	  $(FLAT_TOP_PARASITICS)/TT.spef,$(FLAT_HANDLER_PARASITICS)/TT.spef) > $(FLAT_BAD_DIR)/tight_clock.log 2>&1
 	grep '^FAIL setup' $(FLAT_BAD_DIR)/tight_clock.log
-	awk '{ print } /^\*END/ { exit }' $(FLAT_HANDLER_SPEF) > $(FLAT_BAD_DIR)/one_net.spef
+	awk '{ print } /^\*END/ { exit }' $(FLAT_HANDLER_PARASITICS)/TT.spef > $(FLAT_BAD_DIR)/one_net.spef
 	! $(call flat_session,func,TT,$(FLAT_BAD_DIR)/one_net,$(CHECKS_REPO)/flow/constraints/dtu_top.func.sdc,\
 	  $(FLAT_TOP_PARASITICS)/TT.spef,$(FLAT_BAD_DIR)/one_net.spef) > $(FLAT_BAD_DIR)/one_net.log 2>&1
 	grep '^FAIL parasitics: [1-9][0-9]* loaded nets without parasitics' $(FLAT_BAD_DIR)/one_net.log
 	! $(call flat_session,func,TT,$(FLAT_BAD_DIR)/missing,$(CHECKS_REPO)/flow/constraints/dtu_top.func.sdc,\
-	  $(FLAT_BAD_DIR)/missing.spef,$(FLAT_HANDLER_SPEF)) > $(FLAT_BAD_DIR)/missing.log 2>&1
+	  $(FLAT_BAD_DIR)/missing.spef,$(FLAT_HANDLER_PARASITICS)/TT.spef) > $(FLAT_BAD_DIR)/missing.log 2>&1
 	grep '^FAIL inputs' $(FLAT_BAD_DIR)/missing.log
 	! $(FLAT_SUMMARY) $(FLAT_BAD_DIR) --modes func --corners TT SS > $(FLAT_BAD_DIR)/summary.log
 	grep '^flat_timing: FAIL func at SS did not run' $(FLAT_BAD_DIR)/summary.log

@@ -200,61 +200,224 @@ for {set bin 0} {$bin < $bin_count} {incr bin} {
   }
 }
 
-set lane 0
+# Give every lane over H0 an M7 track of its own
+# Over H0 a climb on M7 cannot jog, since M6 is the handler's and M8 lies
+# above the top's layers, so it keeps the track that it is first given
+# over H0's whole height. Buffers that stood at the same x after
+# legalization gave two climbs one track, and they shorted along it. Every
+# lane now takes a free track, clear of the straps, in the lanes' order,
+# and both of its buffers stand fixed with the climb's pin on that track.
+# Lane after lane they take eight rows in turn on each side of H0, so
+# that no two overlap.
+set m7 [[$db getTech] findLayer M7]
+set strap_zones {}
+foreach supply [$block getNets] {
+  if {[$supply getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box yMin] < $hub_y0_dbu && [$box yMax] > $south_y1_dbu} {
+        lappend strap_zones [list [expr {[$box xMin] - round(0.08 * $dbu)}] [expr {[$box xMax] + round(0.08 * $dbu)}]]
+      }
+    }
+  }
+}
+set free_tracks {}
+foreach track [[$block findTrackGrid $m7] getGridX] {
+  if {$track < round($first_um * $dbu) || $track > round($last_um * $dbu)} {
+    continue
+  }
+  set clear 1
+  foreach zone $strap_zones {
+    if {$track >= [lindex $zone 0] && $track <= [lindex $zone 1]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend free_tracks $track
+  }
+}
+set all_lanes {}
+foreach request $requests x_um $request_lanes {
+  lappend all_lanes [list request $request $x_um]
+}
 foreach entry $crossing x_um [lrange $lanes 0 [expr {$lane_count - 1}]] {
-  lassign $entry net direction loads
-  set x [expr {round($x_um * $dbu)}]
-  set first [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_first_$lane"]
-  set second [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_second_$lane"]
-  set middle [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_mid"]
-  set far [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_out"]
-  [$first findITerm A] connect $net
-  [$first findITerm Y] connect $middle
-  [$second findITerm A] connect $middle
-  [$second findITerm Y] connect $far
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $far
+  lappend all_lanes [list crossing $entry $x_um]
+}
+set track_count [llength $free_tracks]
+set lane_total [llength $all_lanes]
+if {$lane_total > $track_count} {
+  utl::error FLW 935 "$lane_total lanes over H0 but only $track_count free M7 tracks"
+}
+
+# Rows of the two bands, the nearest rows south of H0 and in the hub above
+# it that span H0's width
+set band_rows 8
+set row_orient [dict create]
+set south_candidates {}
+set hub_candidates {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > round($first_um * $dbu) || [$box xMax] < round($last_um * $dbu)} {
+    continue
   }
-  $middle setDoNotTouch 1
-  set hub_edge_y [expr {$hub_y0_dbu + round(2.0 * $dbu)}]
-  set south_edge_y [expr {$south_y1_dbu - round(3.0 * $dbu)}]
-  if {$direction eq "down"} {
-    top_place_kept $first $x $hub_edge_y
-    top_place_kept $second $x $south_edge_y
+  dict set row_orient [$box yMin] [$row getOrient]
+  if {[$box yMax] <= $south_y1_dbu} {
+    lappend south_candidates [$box yMin]
+  } elseif {[$box yMin] >= $hub_y0_dbu && [$box yMax] <= $hub_y1_dbu} {
+    lappend hub_candidates [$box yMin]
+  }
+}
+set south_rows [lrange [lsort -integer -decreasing -unique $south_candidates] 0 [expr {$band_rows - 1}]]
+set hub_rows [lrange [lsort -integer -increasing -unique $hub_candidates] 0 [expr {$band_rows - 1}]]
+if {[llength $south_rows] < $band_rows || [llength $hub_rows] < $band_rows} {
+  utl::error FLW 937 "fewer than $band_rows rows span H0 on one of its sides"
+}
+set site [expr {round($::top_site_width * $dbu)}]
+proc top_pin_offset {master pin} {
+  set box [[$master findMTerm $pin] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set offset_a [top_pin_offset $buffer_master A]
+set offset_y [top_pin_offset $buffer_master Y]
+set band_last [dict create]
+set band_taps [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend band_taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Find the first of the rows given with room for a buffer whose pin is on a
+# track, next to the taps and the buffers placed before, or none
+proc top_track_row {width offset track rows} {
+  upvar site site band_last band_last band_taps band_taps
+  set x [expr {int(round(double($track - $offset) / $site)) * $site}]
+  foreach y $rows {
+    if {[dict exists $band_last $y] && $x < [dict get $band_last $y]} {
+      continue
+    }
+    set clear 1
+    if {[dict exists $band_taps $y]} {
+      foreach tap [dict get $band_taps $y] {
+        if {$x < [lindex $tap 1] && $x + $width > [lindex $tap 0]} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+
+# Place a buffer there and keep it
+proc top_place_at {inst spot} {
+  upvar row_orient row_orient band_last band_last
+  lassign $spot x y
+  dict set band_last $y [expr {$x + [[$inst getMaster] getWidth]}]
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  $inst setDoNotTouch 1
+}
+
+set buffer_width [$buffer_master getWidth]
+set used_tracks [dict create]
+set lane 0
+set led 0
+set rank 0
+foreach entry [lsort -real -index 2 $all_lanes] {
+  lassign $entry kind item x_um
+  set turn [expr {$rank % $band_rows}]
+  set south_y [concat [lrange $south_rows $turn end] [lrange $south_rows 0 [expr {$turn - 1}]]]
+  set hub_y [concat [lrange $hub_rows $turn end] [lrange $hub_rows 0 [expr {$turn - 1}]]]
+
+  # Take the lane's track, or the nearest free one where taps leave room
+  # for the buffers on both sides
+  set home [expr {int(($rank + 0.5) * $track_count / $lane_total)}]
+  incr rank
+  if {$kind eq "crossing" && [lindex $item 1] eq "down"} {
+    set south_offset $offset_a
+    set hub_offset $offset_y
+  } elseif {$kind eq "crossing"} {
+    set south_offset $offset_y
+    set hub_offset $offset_a
   } else {
-    top_place_kept $first $x $south_edge_y
-    top_place_kept $second $x $hub_edge_y
+    set south_offset $offset_y
+    set hub_offset $offset_a
   }
-  incr lane
+  set south_spot {}
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+    set index [expr {$home + $step}]
+    if {$index < 0 || $index >= $track_count || [dict exists $used_tracks $index]} {
+      continue
+    }
+    set track [lindex $free_tracks $index]
+    set south_spot [top_track_row $buffer_width $south_offset $track $south_y]
+    set hub_spot [top_track_row $buffer_width $hub_offset $track $hub_y]
+    if {$south_spot ne {} && $hub_spot ne {}} {
+      dict set used_tracks $index 1
+      break
+    }
+    set south_spot {}
+  }
+  if {$south_spot eq {}} {
+    utl::error FLW 936 "no free M7 track near [format %.3f [expr {[lindex $free_tracks $home] / 1000.0}]] um\
+      with room for a lane's buffers"
+  }
+  if {$kind eq "crossing"} {
+    lassign $item net direction loads
+    set first [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_first_$lane"]
+    set second [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_second_$lane"]
+    set middle [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_mid"]
+    set far [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_out"]
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $far
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $far
+    }
+    $middle setDoNotTouch 1
+    if {$direction eq "down"} {
+      top_place_at $first $hub_spot
+      top_place_at $second $south_spot
+    } else {
+      top_place_at $first $south_spot
+      top_place_at $second $hub_spot
+    }
+    incr lane
+  } else {
+    lassign $item iterm pin_x
+    set net [$iterm getNet]
+    set name "u_handler0_lead_$led"
+    set foot [odb::dbInst_create $block $buffer_master "${name}_foot"]
+    set lead [odb::dbInst_create $block $buffer_master $name]
+    set pin_net [odb::dbNet_create $block "${name}_pin"]
+    set climb [odb::dbNet_create $block "${name}_climb"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$foot findITerm A] connect $pin_net
+    [$foot findITerm Y] connect $climb
+    [$lead findITerm A] connect $climb
+    [$lead findITerm Y] connect $net
+    top_place_at $foot $south_spot
+    top_place_at $lead $hub_spot
+    $climb setDoNotTouch 1
+    incr led
+  }
 }
 set down [llength [lsearch -all -index 1 $crossing down]]
-puts "Hub crossings: $lane nets get a pair of repeaters across H0, $down down and [expr {$lane - $down}] up,\
-  on M7 tracks up to $level deep per $bin_um um with H0's own pins"
-
-set hub_bottom_y [expr {$hub_y0_dbu + round(2.0 * $dbu)}]
-set led 0
-foreach request $requests x_um $request_lanes {
-  lassign $request iterm pin_x
-  set net [$iterm getNet]
-  set name "u_handler0_lead_$led"
-  set foot [odb::dbInst_create $block $buffer_master "${name}_foot"]
-  set lead [odb::dbInst_create $block $buffer_master $name]
-  set pin_net [odb::dbNet_create $block "${name}_pin"]
-  set climb [odb::dbNet_create $block "${name}_climb"]
-  $iterm disconnect
-  $iterm connect $pin_net
-  [$foot findITerm A] connect $pin_net
-  [$foot findITerm Y] connect $climb
-  [$lead findITerm A] connect $climb
-  [$lead findITerm Y] connect $net
-  top_place_kept $foot [expr {round($pin_x * $dbu)}] [expr {$south_y1_dbu - round(2.0 * $dbu)}]
-  top_place_kept $lead [expr {round($x_um * $dbu)}] $hub_bottom_y
-  $climb setDoNotTouch 1
-  incr led
-}
-puts "Handler leads: $led buffers for H0's requests spread from [format %.1f [lindex $request_lanes 0]] to\
-  [format %.1f [lindex $request_lanes end]] um"
+puts "Hub crossings: $lane nets get a pair of repeaters across H0, $down down and [expr {$lane - $down}] up"
+puts "Handler leads: $led buffer pairs for H0's requests"
+puts "Hub lanes: $lane_total lanes on $track_count free M7 tracks over H0, in $band_rows rows on each side"
 
 # Lead H7's payload pins straight over it
 # H7's payload pins face the top strip, on the side away from the hub. Left

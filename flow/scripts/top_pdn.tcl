@@ -33,7 +33,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Handlers
-# Their grids end on M6 straps, which the top's M7 straps cross.
+# Their grids end on M6 straps, which the top's M7 straps cross. The strips'
+# straps stop 1 um short of a handler, so that the wires from the handler's
+# pins can go straight down their own M3 and M5 tracks. Straps that reached
+# the edge sent the pins above them sideways on M6, right at the handler's
+# obstruction, which left shorts and spacing markers along the first row.
 define_pdn_grid -name handler -voltage_domains CORE -macro -cells dtu_handler \
-  -orient {R0 MX MY R180} -halo {0 0 0 0}
+  -orient {R0 MX MY R180} -halo {1 1 1 1}
 add_pdn_connect -grid handler -layers {M6 M7} -cut_pitch 0.078
