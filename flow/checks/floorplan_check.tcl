@@ -470,7 +470,10 @@ if {$level eq "dtu_top"} {
   set covered {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= $nx0 && [$box xMax] >= $nx1 && [$box yMax] >= $ny1 && [um [expr {[$box yMin] - $ny0}]] < 0.1} {
+    # The pin layers' obstructions stand up to 0.1 um past the edges that
+    # the host pins meet, and M1 and M2's 0.036 um past the south edge.
+    if {[um [expr {[$box xMin] - $nx0}]] <= 0.1 && [$box xMax] >= $nx1 && [$box yMax] >= $ny1
+        && [um [expr {[$box yMin] - $ny0}]] <= 0.1} {
       lappend covered [[$box getTechLayer] getName]
     }
   }
@@ -482,7 +485,7 @@ if {$level eq "dtu_top"} {
     }
   }
   if {[llength $open] == 0} {
-    pass notch "routing obstructions cover the notch on every signal layer up to $routing_top"
+    pass notch "routing obstructions cover the notch, to within 0.1 um of its inside edges, on every signal layer up to $routing_top"
   } else {
     fail notch "the notch has no routing obstruction on [join $open {, }]"
   }
