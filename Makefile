@@ -106,7 +106,7 @@ signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
 	$(SIGNOFF) signoff/dtu_top.toml
 
-signoff: signoff-top handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
+signoff: signoff-top top-scan-shift top-scan-shift-fault handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload
@@ -213,6 +213,21 @@ handler-scan-shift-fault:
 	@echo "== dtu_handler: scan shift on damaged chains, which must fail"
 	$(SCAN_SHIFT) --fault cut
 	$(SCAN_SHIFT) --fault swap
+
+# Scan shift of the routed top with its eight handlers, and its trials on
+# damaged chains of the top and of single handler instances
+SCAN_SHIFT_TOP = SCAN_SIM="$(call simulate,scan_shift_top_tb,,1,)" BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run_top.sh
+.PHONY: top-scan-shift top-scan-shift-fault
+top-scan-shift:
+	@echo "== dtu_top: scan shift simulation of the routed netlist"
+	$(SCAN_SHIFT_TOP)
+
+top-scan-shift-fault:
+	@echo "== dtu_top: scan shift on damaged chains, which must fail"
+	$(SCAN_SHIFT_TOP) --fault cut --chain 19
+	$(SCAN_SHIFT_TOP) --fault swap --chain 17
+	$(SCAN_SHIFT_TOP) --fault cut --chain 6
+	$(SCAN_SHIFT_TOP) --fault swap --chain 13
 
 # SLVT share of the routed handler, and its trial at a 1% limit
 VT_SHARE = python3 flow/checks/vt_share.py

@@ -527,16 +527,60 @@ over H0 held back from global routing (run 31, which overflowed by 21,182
 tracks) cured it, and all three were taken out again. The flow stands as
 in run 29.
 
+Runs 32 to 34: a clean route
+----------------------------
+
+Run 32 gives every climb over H0 an M7 track of its own and fixes it there.
+Both buffers of a lane, the foot below H0 and the lead in the hub for a
+request, the two repeaters for a crossing, stand locked with the climb's
+pin on the lane's track, in eight rows on each side of H0 taken in turn so
+that no two overlap, and a lane whose buffers would meet a tap takes the
+nearest free track instead. The tracks are the free ones over H0, clear of
+the straps, taken at an even pitch in the lanes' order. The request pins
+now reach their foot up to 25 um away, along the band below H0. Run 32
+routed with 115 markers by the router's final count, and none over H0.
+Every marker lay along the first row's south edge, 77 of them on M6: the
+strips' M5 straps reached to within 0.13 um of the handlers, so the pins
+above them could not go straight down and jogged on M6 right against the
+handler's obstruction.
+
+Run 33 closed the last M4 and M6 track outside each handler's south and
+north edges with an obstruction. The router kept using those tracks for
+its pin access and shorted against the new obstructions (63 shorts, 154
+markers), so they were taken out again. Run 34 stops the strips' straps 1
+um short of every handler instead (the handler grid's halo), and routed
+clean:
+
+::
+
+  Number of violations = 23226, 14625, 13193, 880, 583, 43, 7, 5, 3, 0
+
+=== ============================================ ===== ======= ====== ======= ======== ============
+Run Change                                       Stage WNS ps  TNS ps Hold ps Overflow Hold buffers
+=== ============================================ ===== ======= ====== ======= ======== ============
+32  each lane's buffers locked on its own M7     cts   +61.4   0      +10.0            5,379
+    track over H0                                grt                          998
+                                                 route                        115
+33  last M4 and M6 tracks outside the handlers'  cts   +20.1   0      +10.3            8,488
+    edges obstructed (dropped)                   grt                          955
+                                                 route                        154
+34  strips' straps 1 um short of the handlers    cts   +29.4   0      +10.1            9,001
+                                                 grt                          871
+                                                 route                        0
+                                                 final +29.3   0
+=== ============================================ ===== ======= ====== ======= ======== ============
+
+Run 34's flow wrote the final database, DEF, netlist, SPEF and merged GDS;
+its final report, on the flow's own extraction at the slow corner, gives
+setup +29.3 ps and a minimum clock period of 1,220.7 ps. The tree of run 34
+reaches the top's registers at 494 to 883 ps by the flow's summary. The
+picture ``dtu_top_6_final.png`` shows the routed top of run 34.
+
 Not done or not checked
 -----------------------
 
-* Detailed routing is not clean. The markers at the host pins and the die
-  edges are gone since run 27, but pairs of climbs over H0 still short
-  (see Runs 27 to 31). A climb over H0 would need its own M7 track from the
-  start: routing the climbs as pre-assigned wires, or fewer climbs over H0,
-  are the ways left. Neither was tried.
-* Global routing after the tree still overflows (2,517 tracks in run 29),
-  in the north strip where the host port's guide meets the first merge
+* Global routing after the tree still overflows (871 tracks in run 34),
+  though detailed routing is clean, in the north strip where the host port's guide meets the first merge
   stage's, in the hub just above H0 and at the west end of the south
   distribution registers. None of it was worked on.
 * Run 26's later tree and its hold misses on the fill inputs (-131 ps at

@@ -27,3 +27,6 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 29,dtu_top,39361,run 28 without the track assignment; handler run 21,route,41.6,0,10.0,2517,13476,,,,
 30,dtu_top,39361,300 crossings in the channel beside H0 (dropped),route,28.4,0,10.1,5625,13096,,,,
 31,dtu_top,39361,run 30 with M7 over H0 kept a third back in global routing (dropped),grt,,,,21182,,,,,
+32,dtu_top,39361,each lane's buffers locked on its own M7 track over H0,route,61.4,0,10.0,998,115,,,,
+33,dtu_top,39361,last M4 and M6 tracks outside the handlers' edges obstructed (dropped),route,20.1,0,10.3,955,154,,,,
+34,dtu_top,39361,strips' straps stopped 1 um short of the handlers,final,29.3,0,10.1,871,0,,,,

@@ -39,7 +39,7 @@ figures come from the testbench of commit `45882cc`.
 | Cells | 24,000 / 17,000 / 209,000 | 20,460 | 39,361 | total 203,041, `runs/cells.rst` |
 | Mutants caught | 26 of 30, 14 of 20 | 28, 19 | 28, 20 | handler: `signoff --only mutants` after commit `45882cc`; top: before it |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | `signoff --only coverage` (handler run 21) |
-| Scan shift through every chain | every bit | 2 chains of 3,378 flops, 0 mismatches | not run | `make handler-scan-shift` (run 18) |
+| Scan shift through every chain | every bit | 2 chains of 3,378 flops, 0 mismatches | 20 chains (16 of 3,378 flops through the handlers, 3 of 4,680, 1 of 1,720), 0 mismatches | `make handler-scan-shift` (run 21), `make top-scan-shift` (top run 34 with handler run 21) |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | 168 router markers (run 27); DRC and LVS not run | handler run 21; top run 27 |
 
 Closed:
@@ -48,7 +48,7 @@ Closed:
 - RTL of both levels, the reference model and the twelve-run testbench, which passes on both levels' sign-off `bench` check (`make bench`).
 - The handler partition from synthesis to GDS with its LEF and per-corner Liberty views, signed off (SIGNOFF PASS, 27 checks passed, 7 not applicable).
 - The top level's floorplan, placement, clock tree and scan chains: L-shaped outline with a 23.5% notch, eight handlers, strips and hub as planned, chains 16 to 19 stitched after the tree, a buffer at every port that switches, and setup and hold met on estimates after the tree.
-- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist is proved equal to the RTL in CI.
+- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), scan shift simulation of the routed top through all 20 chains (`make top-scan-shift`, damaged chains in `make top-scan-shift-fault`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist is proved equal to the RTL in CI.
 
 Open:
 
@@ -89,6 +89,7 @@ SIGNOFF PASS counts as signed off.
 | `make bench` | the testbench through the sign-off command on the RTL |
 | `make walk-equiv` | the walk step's serial form against its restructured form |
 | `make handler-own-checks` | scan shift simulation and SLVT share of the routed handler, with their bad inputs |
+| `make top-scan-shift` | scan shift simulation of the routed top with its eight handlers, and `make top-scan-shift-fault` on damaged chains |
 | `make flat-timing`, `make ir-sum` | flat timing of the top with its eight handlers in every mode and corner, and the two levels' IR drop added per rail, after both sign-off runs |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (not yet run end to end) |
 
