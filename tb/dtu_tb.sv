@@ -1490,6 +1490,11 @@ module dtu_tb;
     wait_idle();
 
     sweep_table();
+    commit_after_fill();
+
+    queue_slot_fills(0);
+    wait_fills();
+    check_handlers_free(3, 0, 2048);
   endtask
 
   // Fill entries of slot 1 with an index not below its count
@@ -1658,10 +1663,55 @@ module dtu_tb;
       if ($countones(slot) % 2 == 0)
         program_slot(slot, model.slots[slot]);
     probe_table();
+  endtask
 
+  // Read every entry on the last handler after a commit that follows its fill
+  // The fill register of every handler still holds the entry's index when the
+  // commit clears the slot's flags, and the probe is the only packet that a
+  // free handler can take while blockers with host credits held occupy the
+  // other seven. A flag that comes back after the clear lets the probe walk.
+  task automatic commit_after_fill();
+    dtu_packet packet;
+    int        wait_cycles;
+
+    note("every entry read on the last handler after a commit that follows its fill");
     queue_slot_fills(0);
     wait_fills();
-    check_handlers_free(3, 0, 2048);
+    credit_hold = 1'b1;
+    for (int handler = 0; handler < NUM_HANDLERS - 1; handler++)
+      void'(send(3, 0, 0, 2048));
+    while (send_queue.size() > 0 || sending)
+      @(negedge clk);
+    wait_clk(8);
+
+    for (int slot = 0; slot < model.num_slots; slot++) begin
+      for (int entry = 0; entry < model.entries; entry++) begin
+        fill_queue.push_back(model.make_fill(slot, entry));
+        wait_clk(12);
+
+        // commit the slot again with the descriptor still staged
+        reg_write(12'h118 + 12'(32 * slot), rand32());
+        packet = send(4, slot, (longint'(entry) << model.interval) + rand_range(0, 63), rand_range(1, 40));
+        wait_cycles = 0;
+        while ((send_queue.size() > 0 || sending) && wait_cycles < 200) begin
+          @(negedge clk);
+          wait_cycles++;
+        end
+        if (send_queue.size() > 0 || sending) begin
+          fail($sformatf("probe of slot %0d entry %0d not taken: the last handler is still busy", slot, entry));
+          break;
+        end
+        if (packet.error != 3)
+          fail($sformatf("slot %0d entry %0d after its commit: model predicts code %0d, not 3", slot, entry,
+                         packet.error));
+        wait_clk(14);
+      end
+      check_errors();
+    end
+
+    credit_hold = 1'b0;
+    wait_idle();
+    check_errors();
   endtask
 
   // Check that every handler takes a packet again
