@@ -52,7 +52,10 @@ foreach net [$block getNets] {
 # branch itself. Repair split the long branch with slew buffers, which can
 # only stand in the channel between the rows, and their jogs along it filled
 # the channel. A buffer of the branch's own in that channel did the same.
-set column_master [$db findMaster "BUFx6f_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
+# A column's branch climbs over the first row to the second, and with a
+# BUFx6f the second row's pins came out at up to 0.35 ns of slew at
+# sign-off, over the 0.32 ns limit.
+set column_master [$db findMaster "BUFx10_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
 set count 0
 foreach entry $nets {
   lassign $entry net columns
@@ -207,8 +210,8 @@ for {set bin 0} {$bin < $bin_count} {incr bin} {
 # legalization gave two climbs one track, and they shorted along it. Every
 # lane now takes a free track, clear of the straps, in the lanes' order,
 # and both of its buffers stand fixed with the climb's pin on that track.
-# Lane after lane they take eight rows in turn on each side of H0, so
-# that no two overlap.
+# Lane after lane they take ten rows in turn on each side of H0, so that
+# no two overlap.
 set m7 [[$db getTech] findLayer M7]
 set strap_zones {}
 foreach supply [$block getNets] {
@@ -254,7 +257,7 @@ if {$lane_total > $track_count} {
 
 # Rows of the two bands, the nearest rows south of H0 and in the hub above
 # it that span H0's width
-set band_rows 8
+set band_rows 10
 set row_orient [dict create]
 set south_candidates {}
 set hub_candidates {}
@@ -327,7 +330,12 @@ proc top_place_at {inst spot} {
   $inst setDoNotTouch 1
 }
 
-set buffer_width [$buffer_master getWidth]
+# The buffer that drives a climb over H0 is a BUFx8: with a BUFx4f the
+# far end of the 115 um climb came out at up to 0.41 ns of slew at
+# sign-off, over the 0.32 ns limit.
+set climb_master [$db findMaster "BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
+set climb_offset_y [top_pin_offset $climb_master Y]
+set buffer_width [$climb_master getWidth]
 set used_tracks [dict create]
 set lane 0
 set led 0
@@ -344,12 +352,9 @@ foreach entry [lsort -real -index 2 $all_lanes] {
   incr rank
   if {$kind eq "crossing" && [lindex $item 1] eq "down"} {
     set south_offset $offset_a
-    set hub_offset $offset_y
-  } elseif {$kind eq "crossing"} {
-    set south_offset $offset_y
-    set hub_offset $offset_a
+    set hub_offset $climb_offset_y
   } else {
-    set south_offset $offset_y
+    set south_offset $climb_offset_y
     set hub_offset $offset_a
   }
   set south_spot {}
@@ -373,7 +378,7 @@ foreach entry [lsort -real -index 2 $all_lanes] {
   }
   if {$kind eq "crossing"} {
     lassign $item net direction loads
-    set first [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_first_$lane"]
+    set first [odb::dbInst_create $block $climb_master "hub_crossing_${direction}_first_$lane"]
     set second [odb::dbInst_create $block $buffer_master "hub_crossing_${direction}_second_$lane"]
     set middle [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_mid"]
     set far [odb::dbNet_create $block "hub_crossing_${direction}_${lane}_out"]
@@ -398,7 +403,7 @@ foreach entry [lsort -real -index 2 $all_lanes] {
     lassign $item iterm pin_x
     set net [$iterm getNet]
     set name "u_handler0_lead_$led"
-    set foot [odb::dbInst_create $block $buffer_master "${name}_foot"]
+    set foot [odb::dbInst_create $block $climb_master "${name}_foot"]
     set lead [odb::dbInst_create $block $buffer_master $name]
     set pin_net [odb::dbNet_create $block "${name}_pin"]
     set climb [odb::dbNet_create $block "${name}_climb"]

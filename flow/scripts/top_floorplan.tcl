@@ -10,6 +10,10 @@ set notch_y [top_dbu $::top_notch_y]
 set die [$block getDieArea]
 
 # Keep rows only in the strips, the hub and the channel between the rows
+# The north strip stops one row short of the notch. The rail along the
+# notch's edge gets no via to the straps through the notch's obstruction,
+# and at sign-off of run 34 the cells of that last row read 134 mV of drop
+# on VSS.
 # The channels between columns get no rows and stay free for wires. The
 # second row's south pins face the channel between the rows, and its rows
 # take the buffers at those pins, since nothing can stand over a handler.
@@ -18,7 +22,7 @@ set row_areas [list \
   [list 0 0 $::top_die_width $::top_row1_y] \
   [list $hub_x0 $hub_y0 $hub_x1 $hub_y1] \
   [list $hub_x1 $hub_y0 $::top_die_width $::top_row2_y] \
-  [list $hub_x1 $::top_north_y $::top_die_width $::top_notch_y] \
+  [list $hub_x1 $::top_north_y $::top_die_width [expr {$::top_notch_y - $::top_row_height}]] \
   [list 0 $::top_notch_y $::top_notch_x $::top_die_height]]
 set kept 0
 set removed 0
