@@ -106,7 +106,7 @@ signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
 	$(SIGNOFF) signoff/dtu_top.toml
 
-signoff: signoff-top top-scan-shift top-scan-shift-fault handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
+signoff: signoff-top top-abstract top-scan-shift top-scan-shift-fault handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload

@@ -96,6 +96,25 @@ handler-abstract: handler-final
 	  || { tail -20 $(HANDLER_LOGS)/7_view_$(corner).log; exit 1; };)
 	@grep -h "^Timing view: wrote\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(HANDLER_LOGS)/7_view_$(corner).log)
 
+# Top views for the chip
+# The same per-corner sessions as the handler's, with the handler's view of
+# that corner among the libraries.
+TOP_VIEW_SDC = $(REPO_DIR)/flow/constraints/dtu_top.func.sdc
+TOP_LOGS = $(BUILD_DIR)/dtu_top/logs/asap7/dtu_top/base
+
+.PHONY: top-abstract
+top-abstract: top-final
+	@echo "== dtu_top: timing views and abstract"
+	@$(foreach corner,$(VIEW_CORNERS),\
+	  echo "== dtu_top: $(corner) corner view" && \
+	  VIEW_DESIGN=dtu_top VIEW_CORNER=$(corner) VIEW_RESULTS=$(abspath $(TOP_RESULTS)) \
+	  VIEW_LIBS="$(call view_libs,$(view_tag_$(corner))) $(HANDLER_VIEW_DIR)/dtu_handler_$(corner).lib" \
+	  VIEW_SDC=$(TOP_VIEW_SDC) \
+	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/timing_view.tcl \
+	  > $(TOP_LOGS)/7_view_$(corner).log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/7_view_$(corner).log; exit 1; };)
+	@grep -h "^Timing view: wrote\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(TOP_LOGS)/7_view_$(corner).log)
+
 # Exchange files
 # The router's databases are read back by the open tools as DEF only.
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
