@@ -42,6 +42,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains 16 to 19 after synthesis, and the handlers' chains are joined to the top's scan ports; in RTL scan_out is tied low and scan_in is unread"
 
+# Reserved and unused input bits
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ck_data[127]", "pl_hdr[5]", "pl_hdr[6]", "pl_hdr[7]",
+  "pl_hdr[11]", "pl_hdr[12]", "pl_hdr[13]", "pl_hdr[14]", "pl_hdr[15]", "pl_hdr[16]", "pl_hdr[17]",
+  "pl_hdr[18]", "pl_hdr[19]", "pl_hdr[20]", "pl_hdr[21]", "pl_hdr[22]", "pl_hdr[23]", "pl_hdr[24]",
+  "pl_hdr[25]", "pl_hdr[26]", "pl_hdr[27]", "pl_hdr[28]", "pl_hdr[29]", "pl_hdr[30]", "pl_hdr[31]",
+  "pl_hdr[77]", "pl_hdr[78]", "pl_hdr[79]", "pl_hdr[80]", "pl_hdr[81]", "pl_hdr[82]", "pl_hdr[83]",
+  "pl_hdr[84]", "pl_hdr[85]", "pl_hdr[86]", "pl_hdr[87]", "pl_hdr[88]", "pl_hdr[89]", "pl_hdr[90]",
+  "pl_hdr[91]", "pl_hdr[92]", "pl_hdr[93]", "pl_hdr[94]", "pl_hdr[95]", "pl_hdr[96]", "pl_hdr[97]",
+  "pl_hdr[98]", "pl_hdr[99]", "pl_hdr[100]", "pl_hdr[101]", "pl_hdr[102]", "pl_hdr[103]", "pl_hdr[104]",
+  "pl_hdr[105]", "pl_hdr[106]", "pl_hdr[107]", "pl_hdr[108]", "pl_hdr[109]", "pl_hdr[110]", "pl_hdr[111]",
+  "pl_hdr[112]", "pl_hdr[113]", "pl_hdr[114]", "pl_hdr[115]", "pl_hdr[116]", "pl_hdr[117]", "pl_hdr[118]",
+  "pl_hdr[119]", "pl_hdr[120]", "pl_hdr[121]", "pl_hdr[122]", "pl_hdr[123]", "pl_hdr[124]", "pl_hdr[125]",
+  "pl_hdr[126]", "pl_hdr[127]"]
+reason = "the header's bits 7 to 5, 31 to 11 and 127 to 77 and bit 127 of a fill are reserved and ignored, as the interface specification's header and fill tables say; the AHB-Lite slave treats SEQ as NONSEQ and BUSY as IDLE, so it reads only bit 1 of ahb_htrans"
+
+# Handler scan inputs in the functional mode
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_handler*.scan_in"]
+reason = "with scan_en at 0 every scan flop takes its D input, so the handlers' scan inputs reach no register in this mode; the handler's sign-off equivalence check proves its netlist with scan_en at 0 equal to the RTL, which does not read scan_in, and the constraints leave their setup paths out of this mode for that reason"
+
 # Register access handshake
 [[crossing]]
 scheme = "synchroniser"
