@@ -211,12 +211,14 @@ Resets and crossings
 --------------------
 
 Each exception is written with its reason above it. No full false path,
-clock group or multicycle path is used.
+clock group or multicycle path is used. The only false paths inside a clock
+are setup paths of the scan ports in ``func``, described under Scan ports.
 
 ============================================= ========================
 Paths                                         Bound
 ============================================= ========================
 From ``rst_n`` (``func``)                     1250 ps
+From ``rst_n`` to an output (``func``, top)   1875 ps
 From ``rst_n`` (``shift``)                    10000 ps
 ``clk`` to ``hclk``, ``hclk`` to ``clk``      1250 ps
 From ``hresetn`` to ``clk`` registers         input delay plus 1250 ps
@@ -229,9 +231,12 @@ Every bound is a ``set_max_delay -ignore_clock_latency``, paired with a
 synchronizers, so it has no input delay. Its paths end on the synchronizers'
 clear pins and, at the top, on the four handshake outputs that it forces low
 (``pl_ready``, ``ck_credit``, ``hw_valid``, ``cpl_valid``). A path to an
-output keeps the output's budget inside the bound, so in ``func`` the reset
-has 1250 - 625 = 625 ps (440 ps less for ``cpl_valid``) from its pin to
-those ports. In ``shift`` the reset drives every register's reset directly.
+output keeps the output's budget inside the bound, so in ``func`` the top
+gives the way to an output its own bound of 1250 + 625 ps: one core period
+from the pin to the port, with the receiver's half period on top (for
+``cpl_valid``, whose budget is 440 ps, that leaves 1435 ps). With 1250 ps
+the way from the pin through the reset's buffer tree to ``ck_credit`` missed
+by 47.8 ps at sign-off of top run 26. In ``shift`` the reset drives every register's reset directly.
 An input delay of half the period would leave no time for the path through
 to an output, so the bound there is one shift period.
 
@@ -266,6 +271,18 @@ after placement. The ports are constrained from the start at half the
 period, so the same files serve before and after stitching. In ``func``
 ``scan_en`` is 0, and sign-off compares the stitched netlist with the
 RTL with ``scan_en`` held at 0.
+
+At the top, in ``func``, the setup paths from the handlers' scan inputs
+(``scan_in[15:0]``) and to every scan output are false, and their hold
+paths stay timed. With ``scan_en`` at 0 every scan flop takes its D input,
+so a handler's scan inputs reach no register: the handler's sign-off
+equivalence check proves its stitched netlist with ``scan_en`` at 0 equal to
+the RTL, which does not read ``scan_in``. The scan outputs carry no defined
+value outside scan shift, as the interface specification says, so nothing
+samples them in ``func``. Timed at half the period from the top registers'
+mean arrival, the far handlers' scan inputs missed setup by up to 102 ps
+at sign-off of top run 26, because the handler's view keeps the scan input
+arc whatever ``scan_en`` is. The ``shift`` mode times all scan paths.
 
 The ICG cells take ``scan_en`` on their ``SE`` pin. In ``shift`` that pin is
 1, and OpenSTA then passes no clock edge through the gate, so the gated
