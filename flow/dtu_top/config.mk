@@ -59,11 +59,11 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/top_post_place.tcl
 export DONT_BUFFER_PORTS = 1
 export GPL_KEEP_OVERFLOW = 0
 export POST_RESIZE_TCL = $(SCRIPT_DIR)/top_repair.tcl
-# Repair buffers long wires to 65% of the slew limit. After routing the
-# extracted slew came out well above the estimate: at sign-off of run 34 it
-# reached 0.43 ns at twelve buffers' inputs, and of run 36, with a margin of
-# 20%, 0.38 ns at eight pins, against 0.32 ns.
-export SLEW_MARGIN = 35
+# Repair buffers long wires to 80% of the slew limit. At sign-off of run 34
+# the extracted slew at twelve of its buffers' inputs reached 0.43 ns
+# against 0.32 ns. A margin of 35% (run 38) did not help: the pins over the
+# limit then were scan inputs behind the chains' restitch after the tree.
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/top_post_detail_place.tcl
 
 # Clock tree
@@ -74,9 +74,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPT_DIR)/top_post_cts.tcl
 # Hold is repaired to 18 ps above the constraints' own 8 ps of uncertainty.
 # With 10 ps, sign-off of run 36 found 13 ends short by up to 7.5 ps after
-# extraction. A margin of 20 ps had put 10,000 buffers on nearly every
+# extraction, and with none (run 38) 112 ends short by up to 23.5 ps at the
+# fast corner. A margin of 20 ps had put 10,000 buffers on nearly every
 # shift path and payload input, but that was before run 27, with a later
 # tree and without port buffers.
+export HOLD_SLACK_MARGIN = 18
 
 # Routing
 # Global routing may end with overflow, so that detailed routing still

@@ -22,7 +22,7 @@ set row_areas [list \
   [list 0 0 $::top_die_width $::top_row1_y] \
   [list $hub_x0 $hub_y0 $hub_x1 $hub_y1] \
   [list $hub_x1 $hub_y0 $::top_die_width $::top_row2_y] \
-  [list $hub_x1 $::top_north_y $::top_die_width [expr {$::top_notch_y - $::top_row_height}]] \
+  [list $hub_x1 $::top_north_y $::top_die_width [expr {$::top_notch_y - 2 * $::top_row_height}]] \
   [list 0 $::top_notch_y $::top_notch_x $::top_die_height]]
 set kept 0
 set removed 0
