@@ -10,10 +10,10 @@ set notch_y [top_dbu $::top_notch_y]
 set die [$block getDieArea]
 
 # Keep rows only in the strips, the hub and the channel between the rows
-# The north strip stops one row short of the notch. The rail along the
-# notch's edge gets no via to the straps through the notch's obstruction,
-# and at sign-off of run 34 the cells of that last row read 134 mV of drop
-# on VSS.
+# The north strip stops two rows short of the notch. The strips' M5 straps
+# end at the last rail of their own net below the notch's obstruction, so a
+# rail above that had no strap over it, and the cells of the strip's top row
+# read 134 mV of drop at sign-off of run 34 (VSS) and 34 mV of run 38 (VDD).
 # The channels between columns get no rows and stay free for wires. The
 # second row's south pins face the channel between the rows, and its rows
 # take the buffers at those pins, since nothing can stand over a handler.
