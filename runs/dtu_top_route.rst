@@ -576,6 +576,65 @@ setup +29.3 ps and a minimum clock period of 1,220.7 ps. The tree of run 34
 reaches the top's registers at 494 to 883 ps by the flow's summary. The
 picture ``dtu_top_6_final.png`` shows the routed top of run 34.
 
+Sign-off of runs 34 and 36
+--------------------------
+
+``signoff run signoff/dtu_top.toml`` read the routed top of run 34 with the
+handler of run 21. Setup and hold passed in both modes at all three
+corners, and so did the design, bench, coverage, mutants, size, placement,
+equivalence, RTL, gate-level simulation, grid, macros, power, corners,
+parasitics, LVS and routing checks. Three kinds of misses were left:
+
+=========== ===================================================================
+Check       What failed on run 34
+=========== ===================================================================
+electrical  slew over 0.32 ns at 44 pins at SS (16 at TT, 8 at FF), worst
+            0.43 ns at a repair buffer's input and 0.41 ns at the far end of
+            a climb over H0
+ir          static drop 6.83% on VDD and 19.1% on VSS against 2%, all of it in
+            the last row under the notch: every row up to 314.0 um read 0.1
+            to 0.2 mV on VSS, the row at 314.55 um 133.6 mV
+structure,  77 reserved or unused input bits not listed, and the handlers'
+crossings   scan inputs in the functional mode without a crossing entry
+=========== ===================================================================
+
+The rail along the notch's edge gets no via to the straps, since the notch's
+obstruction covers the place where the via stack would stand. The other
+failures were entries that the configuration lacked, and were added with
+their reasons. The clock check was still auditing port paths after 58
+minutes, about 90 ports of 1,465, when the run was stopped to free the
+cores, and the DRC deck had not finished either.
+
+Run 35 drove the climbs over H0 with a BUFx8 and the column branches with a
+BUFx10, and repaired slew to 80% of the limit. Run 36 also dropped the
+last row under the notch. Both routed clean (run 35 from its fifth round,
+run 36 from its third). Sign-off of run 36, with the configuration entries
+added and no pending row for the top:
+
+=========== ===================================================================
+Check       Run 36
+=========== ===================================================================
+slack       setup met in both modes at all corners, by 0.9 ps at SS in
+            ``func``; hold -7.5 ps at SS in
+            both modes (12 ends, ``u_core_regs.operands`` to
+            ``u_core_regs.acc``) and -4.7 ps at FF (1 end,
+            ``u_handler3/req_data[491]`` to ``u_merge_col3.skid_data``)
+electrical  slew over 0.32 ns at 8 pins at SS, 1 at TT and FF, worst 0.379 ns
+            at the input of a climb's driver fed from the hub
+structure,  pass, with the 77 input bits listed and the scan crossing entry
+crossings
+lvs, power, pass
+grid
+=========== ===================================================================
+
+Run 36's tree came out about 250 ps later than run 35's (739 to 1,158 ps
+by the flow's summary) for the one row less, which widened the derates on
+every path between branches. An ECO on run 36's routed database was tried:
+repair with sign-off's parasitics, then routing again. The repair of slew
+re-estimates parasitics and took 2,388 wires for long, putting 8,200
+buffers into the routed top, so the stage was taken out. Run 38 repairs
+slew to 65% of the limit and hold to 18 ps in the flow instead.
+
 Not done or not checked
 -----------------------
 

@@ -30,3 +30,6 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 32,dtu_top,39361,each lane's buffers locked on its own M7 track over H0,route,61.4,0,10.0,998,115,,,,
 33,dtu_top,39361,last M4 and M6 tracks outside the handlers' edges obstructed (dropped),route,20.1,0,10.3,955,154,,,,
 34,dtu_top,39361,strips' straps stopped 1 um short of the handlers,final,29.3,0,10.1,871,0,,,,
+35,dtu_top,39361,BUFx8 drivers on the climbs over H0; BUFx10 column branches; slew repaired to 80% of the limit,final,3.8,0,10.1,862,0,,,,
+36,dtu_top,39361,run 35 with the last row under the notch dropped,final,-10.1,0,10.1,1073,0,,,0.9,-7.5
+38,dtu_top,39361,run 36 with slew repaired to 65% of the limit and hold to 18 ps,final,-10.0,0,8.7,1269,0,,,,
