@@ -18,3 +18,7 @@ export HANDLER_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 
 # be reached sooner.
 export TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50 \
   -distance_between_buffers 100 -root_buf BUFx24_ASAP7_75t_R
+
+# Timing repair on a routed database
+# The top's ECO stage calls this hook after reading its constraints.
+export ROUTED_REPAIR_TCL ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/routed_repair.tcl

@@ -1,0 +1,16 @@
+# Timing repair on a routed database, for the layout's ECO stage
+#
+# laypnr's repair_routed_timing extracts the routed wires, repairs setup,
+# hold, slew and capacitance against them, routes each round's changes
+# again and undoes a round that lost. The calling hook has read the
+# constraints. The margins, in ps, and the number of rounds are the
+# layout's settings, given by its configuration:
+#   ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_ROUNDS
+# Detailed routing keeps the route stage's limit on its rounds.
+
+repair_routed_timing \
+  -rounds $::env(ECO_ROUNDS) \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
