@@ -96,3 +96,15 @@ export FASTROUTE_TCL = $(SCRIPT_DIR)/top_fastroute.tcl
 # held at about 1,150 through round 21, nearly all of it five pairs of nets
 # that share an M7 track over H0, which more rounds do not part.
 export DETAILED_ROUTE_END_ITERATION = 10
+
+# Timing ECO
+# Setup, hold and slew are repaired once more on the routed top, against
+# extracted wires, before the fillers go in (top_eco.tcl). Setup aims 10 ps
+# above zero and hold 10 ps above the constraints' uncertainty, since
+# sign-off's own extraction and its one-corner sessions read a few
+# picoseconds apart from the flow (sign-off of run 36: setup 11 ps better
+# than the flow's final report, hold up to 8 ps worse).
+export PRE_FILLCELL_TCL = $(SCRIPT_DIR)/top_eco.tcl
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
+export ECO_ROUNDS = 3

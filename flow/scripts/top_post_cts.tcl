@@ -28,6 +28,14 @@ if {[catch {report_clock_latency -include_internal_latency} message]} {
 }
 report_clock_skew
 
+# Repair slew and capacitance on the restitched chains
+# The chains are stitched again above, after the repair of the placement
+# stage, so their new wires had none: sign-off of run 38 found 32 pins over
+# the slew limit, scan inputs among them. The same repair, at the same
+# margin, is run again here, before timing repair.
+repair_design_helper
+estimate_parasitics -placement
+
 puts "Before repair:"
 report_worst_slack -max
 report_worst_slack -min
