@@ -21,4 +21,9 @@ export TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50 \
 
 # Timing repair on a routed database
 # The top's ECO stage calls this hook after reading its constraints.
-export ROUTED_REPAIR_TCL ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/routed_repair.tcl
+ROUTER_HOOK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export ROUTED_REPAIR_TCL ?= $(ROUTER_HOOK_DIR)/routed_repair.tcl
+
+# Greatest lengths of the top's kept nets
+# The top's routing hooks call this with the lengths that they derive.
+export NET_LENGTH_TCL ?= $(ROUTER_HOOK_DIR)/net_lengths.tcl
