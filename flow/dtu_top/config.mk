@@ -88,6 +88,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # long wires, it put 50,000 buffers into the strips, and the overflow grew
 # from 23,000 to 167,000 tracks. Timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kept nets' lengths are bounded before each routing step.
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/top_kept_nets.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SCRIPT_DIR)/top_kept_nets.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -99,12 +102,13 @@ export DETAILED_ROUTE_END_ITERATION = 10
 
 # Timing ECO
 # Setup, hold and slew are repaired once more on the routed top, against
-# extracted wires, before the fillers go in (top_eco.tcl). Setup aims 10 ps
-# above zero and hold 10 ps above the constraints' uncertainty, since
-# sign-off's own extraction and its one-corner sessions read a few
-# picoseconds apart from the flow (sign-off of run 36: setup 11 ps better
-# than the flow's final report, hold up to 8 ps worse).
+# extracted wires, before the fillers go in (top_eco.tcl). Setup aims 25 ps
+# above zero, 2% of the period: sign-off of run 42 read the register read
+# across the crossing (1.25 ns of mostly wire) 20 ps slower than the flow,
+# and missed it by 5.5 ps with a margin of 10. Hold aims 10 ps above the
+# constraints' uncertainty (sign-off of run 36 read hold up to 8 ps worse
+# than the flow; run 42, with 10 ps here, met hold everywhere).
 export PRE_FILLCELL_TCL = $(SCRIPT_DIR)/top_eco.tcl
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUNDS = 3

@@ -23,6 +23,18 @@ puts "ECO: before repair, on the router's estimate"
 report_worst_slack -max
 report_worst_slack -min
 
+# Let the repair size the kept buffers
+# The buffers that lay out the long buses (the climbs over H0, the column
+# branches and the leads over H7) and their wires are kept from repair, so
+# that no buffer lands in a channel. Their wires stay kept, but the buffers
+# may now be sized: at sign-off of run 42 the far ends of five such wires,
+# which the router had led round to a free M7 track, were 0.03 to 0.15 ns
+# over the slew limit.
+set kept_buffers [get_cells -quiet {hub_crossing_* u_handler0_lead_* u_handler7_lead_* dist_column*}]
+puts "ECO: [llength $kept_buffers] kept buffers may be sized"
+unset_dont_touch $kept_buffers
+
+source [file join [file dirname [info script]] top_kept_nets.tcl]
 source $::env(ROUTED_REPAIR_TCL)
 
 puts "ECO: after repair"

@@ -404,7 +404,7 @@ foreach entry [lsort -real -index 2 $all_lanes] {
     set net [$iterm getNet]
     set name "u_handler0_lead_$led"
     set foot [odb::dbInst_create $block $climb_master "${name}_foot"]
-    set lead [odb::dbInst_create $block $buffer_master $name]
+    set lead [odb::dbInst_create $block $climb_master $name]
     set pin_net [odb::dbNet_create $block "${name}_pin"]
     set climb [odb::dbNet_create $block "${name}_climb"]
     $iterm disconnect
@@ -428,7 +428,11 @@ puts "Hub lanes: $lane_total lanes on $track_count free M7 tracks over H0, in $b
 # H7's payload pins face the top strip, on the side away from the hub. Left
 # free, their wires took the strip beside H7. A buffer at the hub's edge,
 # right in line with each pin, keeps every such wire on its own M7 track
-# over H7, and the wire to the pin is kept from repair.
+# over H7, and the wire to the pin is kept from repair. The buffer is a
+# BUFx8, as on the climbs over H0: with a BUFx4f, two of these wires reached
+# 0.28 and 0.37 ns of slew at H7's pins at sign-off of run 42, over the
+# handler's 0.26 to 0.30 ns, where the pins crowd and a wire takes the next
+# free track.
 set hub_top_y [expr {$hub_y1_dbu - round(2.0 * $dbu)}]
 set led 0
 foreach entry [list [list u_handler7 input [expr {$hub_y1_dbu + round($::top_handler_height * $dbu)}] $hub_top_y]] {
@@ -449,7 +453,7 @@ foreach entry [list [list u_handler7 input [expr {$hub_y1_dbu + round($::top_han
       continue
     }
     set name "${handler_name}_lead_$led"
-    set lead [odb::dbInst_create $block $buffer_master $name]
+    set lead [odb::dbInst_create $block $climb_master $name]
     set pin_net [odb::dbNet_create $block "${name}_pin"]
     $iterm disconnect
     $iterm connect $pin_net
