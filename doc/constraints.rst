@@ -218,7 +218,6 @@ are setup paths of the scan ports in ``func``, described under Scan ports.
 Paths                                         Bound
 ============================================= ========================
 From ``rst_n`` (``func``)                     1250 ps
-From ``rst_n`` to an output (``func``, top)   1875 ps
 From ``rst_n`` (``shift``)                    10000 ps
 ``clk`` to ``hclk``, ``hclk`` to ``clk``      1250 ps
 From ``hresetn`` to ``clk`` registers         input delay plus 1250 ps
@@ -228,15 +227,17 @@ Every bound is a ``set_max_delay -ignore_clock_latency``, paired with a
 ``set_false_path -hold`` on the same paths.
 
 ``rst_n`` is asserted without a clock and released through the reset
-synchronizers, so it has no input delay. Its paths end on the synchronizers'
-clear pins and, at the top, on the four handshake outputs that it forces low
-(``pl_ready``, ``ck_credit``, ``hw_valid``, ``cpl_valid``). A path to an
-output keeps the output's budget inside the bound, so in ``func`` the top
-gives the way to an output its own bound of 1250 + 625 ps: one core period
-from the pin to the port, with the receiver's half period on top (for
-``cpl_valid``, whose budget is 440 ps, that leaves 1435 ps). With 1250 ps
-the way from the pin through the reset's buffer tree to ``ck_credit`` missed
-by 47.8 ps at sign-off of top run 26. In ``shift`` the reset drives every register's reset directly.
+synchronizers, so it has no input delay. In ``func`` its paths end on the
+synchronizers' clear pins. The four handshake outputs that the reset forces
+low (``pl_ready``, ``ck_credit``, ``hw_valid``, ``cpl_valid``) take the
+synchronized reset there, so no path from ``rst_n`` reaches an output in
+``func``. The layout's own constraints leave ``test_mode`` free, and there
+``rst_n`` reaches those outputs through the synchronizers' test bypass: the
+layout gives that way 1250 + 625 ps, one core period with the receiver's
+half period on top, so that it is not repaired against a bound that no mode
+asks. (Until top run 42 the functional constraints carried that bound too;
+sign-off of run 42 found that it matched no path in any mode.)
+In ``shift`` the reset drives every register's reset directly.
 An input delay of half the period would leave no time for the path through
 to an output, so the bound there is one shift period.
 
@@ -302,7 +303,10 @@ File                     Change                               Read by
 ======================== ==================================== =====================
 ``dtu_handler.flow.sdc`` ``scan_en`` and ``test_mode`` free   layout flow
 ``dtu_handler.walk.sdc`` walk step bounded to 1130 ps         synthesis, layout flow
-``dtu_top.flow.sdc``     ``scan_en`` and ``test_mode`` free   top's layout flow
+``dtu_top.flow.sdc``     ``scan_en`` and ``test_mode`` free;  top's layout flow
+                         ``rst_n`` to outputs 1875 ps;
+                         crossings 1190 ps; late net
+                         derate 1.15
 ======================== ==================================== =====================
 
 The case analysis on ``scan_en`` and ``test_mode`` is removed so that the
@@ -330,7 +334,20 @@ top would see its paths into the handler later, and their hold better, by
 the delay of that cell.
 
 The top's layout flow imports ``dtu_top.func.sdc`` like synthesis, and its
-floorplan and clock tree hooks then read ``dtu_top.flow.sdc`` on top of it.
-That file sources the functional file and frees the two test ports in the
-same way, so that hold is repaired on the shift paths of the top's chains
-16 to 19 too. It changes no limit of the functional or shift file.
+floorplan, clock tree and ECO hooks then read ``dtu_top.flow.sdc`` on top
+of it. That file sources the functional file and frees the two test ports
+in the same way, so that hold is repaired on the shift paths of the top's
+chains 16 to 19 too. With ``test_mode`` free, ``rst_n`` reaches the four
+handshake outputs through the reset synchronizers' bypass, and that way
+gets 1875 ps (see Resets and crossings). The crossing bounds between
+``clk`` and ``hclk`` are 60 ps tighter there (1190 ps): their longest path,
+the register read from the crossing's address to the core's read data,
+runs through the hub's long wires, which sign-off's extraction reads
+slower than the flow's (40 ps on that path in top run 47). For the same
+reason the layout reads late net delays 15% up instead of 5%: sign-off of
+top run 50 missed setup by 12.7 ps on the column branches that climb to H6,
+which the flow read with 15 ps to spare, and sign-off of run 46 put the
+completion counters' gated clock branches 32 ps farther apart at the fast
+corner than the flow, so that the late derate on the capture side serves
+hold too. It changes no limit of the functional or shift file, which
+sign-off reads.

@@ -99,9 +99,6 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 # synchronizers, so it has no input delay. Bound it to one core period on its
 # way to the synchronizer clear pins.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
-# On its way to the handshake outputs that it forces low, the receiver's own
-# budget of half a period comes on top.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] [expr {1250 + 625}]
 # A synchronized release has no removal window to hold.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -101,14 +101,33 @@ export FASTROUTE_TCL = $(SCRIPT_DIR)/top_fastroute.tcl
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # Timing ECO
-# Setup, hold and slew are repaired once more on the routed top, against
-# extracted wires, before the fillers go in (top_eco.tcl). Setup aims 25 ps
-# above zero, 2% of the period: sign-off of run 42 read the register read
-# across the crossing (1.25 ns of mostly wire) 20 ps slower than the flow,
-# and missed it by 5.5 ps with a margin of 10. Hold aims 10 ps above the
-# constraints' uncertainty (sign-off of run 36 read hold up to 8 ps worse
-# than the flow; run 42, with 10 ps here, met hold everywhere).
+# Setup, hold and limits are repaired once more on the routed top, against
+# extracted wires, before the fillers go in (top_eco.tcl). Sign-off's own
+# extraction reads the long wires slower than the flow's, and the clock's
+# gated branches farther apart at the fast corner:
+# - Setup aims 10 ps above zero. With 10 ps, sign-off of run 50 missed by
+#   up to 12.7 ps on the distribution's wires to H6, and with 25 ps the
+#   repair's rounds fell short of the margin and were undone (run 51). The
+#   layout's constraints instead read late net delays 15% up, and tighten
+#   the crossings, whose longest path runs through the hub's long wires
+#   (run 47 missed there by 12 ps at sign-off, with 25 ps of margin here
+#   and 27 ps to spare in the flow).
+# - Hold aims 30 ps above the constraints' uncertainty. With 10 ps, sign-off
+#   of run 46 found 24 shift paths between gated branches short by up to
+#   9 ps at the fast corner, which the flow read at 10 ps or more.
+# - The repair of limits keeps 20% of the slew limit free, as the placement
+#   stage's does: sign-off read the far end of a column branch 17% slower
+#   than the flow (run 46, u_handler5/pkt_data[130]: 0.347 against
+#   0.296 ns).
+# - Kept wires that reach a load at over 200 ps on the flow's extraction are
+#   freed for the repair, and a column branch that reaches a handler's pin
+#   at over 200 ps gets a buffer of its own right below that pin: the
+#   handlers' pins allow 0.26 to 0.32 ns, and sign-off read such far ends
+#   up to 24% slower than the flow (run 52).
 export PRE_FILLCELL_TCL = $(SCRIPT_DIR)/top_eco.tcl
-export ECO_SETUP_MARGIN = 25
-export ECO_HOLD_MARGIN = 10
+export ECO_FREE_SLEW = 200
+export ECO_LEAD_SLEW = 200
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 30
+export ECO_SLEW_MARGIN = 20
 export ECO_ROUNDS = 3

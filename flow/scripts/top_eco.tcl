@@ -34,6 +34,89 @@ set kept_buffers [get_cells -quiet {hub_crossing_* u_handler0_lead_* u_handler7_
 puts "ECO: [llength $kept_buffers] kept buffers may be sized"
 unset_dont_touch $kept_buffers
 
+# Free the kept wires whose far end is slow
+# Sizing alone does not serve every kept wire: in run 50, two column
+# branches on a BUFx16f reached H6's pins at 0.31 ns of slew at sign-off
+# (against 0.285 and 0.298 ns), which the flow's extraction read 22% faster
+# (0.253 ns). Every kept wire that reaches a load at over ECO_FREE_SLEW ps
+# on the flow's extraction is freed, so that the repair may buffer it.
+set eco_spef [file join $::env(RESULTS_DIR) eco_kept.spef]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+read_spef $eco_spef
+set freed 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isDoNotTouch]} {
+    continue
+  }
+  if {![string match hub_crossing_*_mid $name] && ![string match u_handler0_lead_*_climb $name] \
+      && ![string match u_handler7_lead_*_pin $name] && ![string match dist_column*_out $name]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $::env(ECO_FREE_SLEW)} {
+      $net setDoNotTouch 0
+      incr freed
+      break
+    }
+  }
+}
+puts "ECO: $freed kept wires freed for repair"
+
+# Lead the slowest column branches into the second row's pins
+# A column branch climbs over the first row of handlers to a pin of the
+# second, and the repair could not mend every such far end: in run 53 the
+# branch to u_handler4/pkt_data[476] stayed 11% over its limit in the flow
+# and 24% over at sign-off (0.353 against 0.2845 ns). Each handler pin that
+# a branch reaches at over ECO_LEAD_SLEW ps on the flow's extraction gets a
+# buffer of its own right below it, in the channel between the rows, and
+# the branch and the new wire are routed again.
+set lead_master BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set leads {}
+foreach net [$block getNets] {
+  if {![string match dist_column*_out [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[$iterm getInst] isBlock]} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $pin_name] slew_max] > $::env(ECO_LEAD_SLEW)} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leads [list $net $pin_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+}
+if {[llength $leads] > 0} {
+  global_route -start_incremental
+  set lead_count 0
+  foreach lead $leads {
+    lassign $lead net pin_name x y
+    $net setDoNotTouch 0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set buffer [insert_buffer -buffer_cell $lead_master -load_pins [get_pins $pin_name] \
+      -location [list $x [expr {$y - 3.0}]] -buffer_name "column_lead_$lead_count" \
+      -net_name "column_lead_$lead_count"]
+    puts "ECO: lead $lead_count for $pin_name on [$net getName]"
+    incr lead_count
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+puts "ECO: [llength $leads] column branches led into their pins"
+
 source [file join [file dirname [info script]] top_kept_nets.tcl]
 source $::env(ROUTED_REPAIR_TCL)
 

@@ -54,8 +54,10 @@ foreach net [$block getNets] {
 # the channel. A buffer of the branch's own in that channel did the same.
 # A column's branch climbs over the first row to the second, and with a
 # BUFx6f the second row's pins came out at up to 0.35 ns of slew at
-# sign-off, over the 0.32 ns limit.
-set column_master [$db findMaster "BUFx10_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
+# sign-off, over the 0.32 ns limit, and with a BUFx10 two of H5's pins still
+# did at up to 0.35 ns in run 47, against their limits of 0.31 and 0.32 ns,
+# so the branches are driven by a BUFx16f.
+set column_master [$db findMaster "BUFx16f_ASAP7_75t_$::env(PRIMARY_VT_TAG)"]
 set count 0
 foreach entry $nets {
   lassign $entry net columns
