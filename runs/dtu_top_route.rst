@@ -635,6 +635,78 @@ re-estimates parasitics and took 2,388 wires for long, putting 8,200
 buffers into the routed top, so the stage was taken out. Run 38 repairs
 slew to 65% of the limit and hold to 18 ps in the flow instead.
 
+Runs 41 to 50: a timing ECO on the routed top
+---------------------------------------------
+
+These runs read the handler of run 21, rebuilt from the same commit and
+giving the same layout (28,997 placed cells, SIGNOFF PASS again with 28
+checks passed). All run with eight threads.
+
+Run 41 took run 40's settings, which had not reached routing, and repaired
+slew once more after the chains' restitch, which comes after the placement
+stage's repair (45 buffers on 27 nets). It routed clean in four minutes,
+but the flow's final report read setup at -106.3 ps (TNS -2,405 ps), all
+of it on the distribution's wires to H6 and H3 (``u_dist.g_group[1]`` to
+``u_handler6/pkt_data[32]``), which had +34.9 ps on estimates after the
+tree: the routed wires took detours round the hub and the strips, and
+small drivers left them at 200 ps of slew. 47 pins were over the slew
+limit.
+
+Run 42 added the ECO stage (``make top-final`` runs it ahead of the
+fillers): the router's repair extracts the routed top, repairs setup,
+hold, slew and capacitance against it, routes each round's changes again
+and undoes a round that lost. Three rounds took setup to +14.4 ps and hold
+to +15.0 ps in two minutes, and the route stayed clean. ``signoff run
+--only slack,electrical,ir`` on run 42:
+
+=========== ===================================================================
+Check       Run 42
+=========== ===================================================================
+slack       hold met in both modes at all corners (+14.3 ps); setup -5.5 ps at
+            SS on one end, the register read across the crossing
+            (``u_cfg_cdc.access_addr[3]`` to ``u_core_regs.access_rdata[12]``)
+            under the 1,250 ps bound, which the flow read 20 ps faster
+electrical  6 pins over the slew limit, all at the far end of kept wires: two
+            climbs over H0 that the router had led round to a track 50 um
+            away (``hub_crossing_down_663_mid``, 271 um for 120 um between
+            its buffers, 0.475 ns), a lead over H0, two leads over H7 on
+            BUFx4f, and a column branch to H5
+ir          pass on both rails; the north strip's top rail, two rows short of
+            the notch, now meets a strap
+=========== ===================================================================
+
+The full sign-off of run 42 is recorded below.
+
+Run 45 put H7's leads on BUFx8, let the ECO size the kept buffers (in
+run 46, 68 of the 6,231 ended on another cell than the one placed) and
+aimed setup 25 ps up. Four pins stayed over the
+limit in the flow, again at the end of detoured kept wires. Run 46 bounds
+each kept net, before global routing, detailed routing and the ECO, to its
+pins' half-perimeter, a tenth more and 10 um, so that the router takes
+these wires first. Global routing's overflow fell from 1,056 to 360
+tracks, the route stayed clean, and the flow's final report had no slew
+miss. Sign-off of run 46 (``--only slack,electrical,ir``): setup met
+everywhere (+13.0 ps), but hold at FF missed by 9.1 ps on 24 shift paths
+between the completion counters' gated branches
+(``u_completion.g_message[25].count_q[16]`` to
+``g_message[19].count_q[6]/SI``), which the flow read at +18.9 ps:
+sign-off's extraction puts the capture branch 32 ps later. Four pins at
+H5's inputs were over their limits by up to 0.05 ns, at the ends of column
+branches that the flow read 17% faster.
+
+Run 47 aimed hold 30 ps up and kept 20% of the slew limit free in the
+ECO. The repair reached +16.3 ps of hold (where more would have cost
+setup it stopped) and sign-off read hold at -0.8 ps on one end; setup
+missed on the crossing again (-12.3 ps, the flow reading 27.4 ps to
+spare), and the same four pins at H5 stayed over, since the ECO did not
+size their BUFx10 drivers.
+
+Run 50 drives the column branches with a BUFx16f and tightens the
+crossing bounds by 60 ps in the layout's constraints only, and the ECO
+aims setup 10 ps and hold 30 ps up. Before the ECO the routed top had
++49.6 ps of setup (run 46: -69.7 ps); after it +15.3 ps and hold +20.8 ps,
+with no pin over a limit in the flow's report.
+
 Not done or not checked
 -----------------------
 

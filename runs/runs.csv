@@ -33,3 +33,8 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 35,dtu_top,39361,BUFx8 drivers on the climbs over H0; BUFx10 column branches; slew repaired to 80% of the limit,final,3.8,0,10.1,862,0,,,,
 36,dtu_top,39361,run 35 with the last row under the notch dropped,final,-10.1,0,10.1,1073,0,,,0.9,-7.5
 38,dtu_top,39361,run 36 with slew repaired to 65% of the limit and hold to 18 ps,final,-10.0,0,8.7,1269,0,,,,
+41,dtu_top,39361,run 40's settings (north strip two rows short of the notch; hold repaired to 18 ps) with slew repaired again after the chains' restitch,final,-106.3,-2405.2,-2.6,1147,0,,,,
+42,dtu_top,39361,run 41 with a timing ECO on the routed top against extracted wires (setup and hold margins 10 ps),final,8.8,0,15.0,1147,0,,,-5.5,14.3
+45,dtu_top,39361,run 42 with H7's leads on BUFx8; the ECO may size the kept buffers and aims setup 25 ps up,final,34.7,0,14.7,1056,0,,,,
+46,dtu_top,39361,run 45 with the kept nets bounded in length before each routing step,final,30.0,0,10.5,360,0,,,13.0,-9.1
+47,dtu_top,39361,run 46 with the ECO aiming hold 30 ps up and keeping 20% of the slew limit free,final,27.0,0,16.3,360,0,,,-12.3,-0.8
