@@ -95,15 +95,34 @@ foreach net [$block getNets] {
     }
   }
 }
+set branch_master BUFx24_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 if {[llength $leads] > 0} {
   global_route -start_incremental
   set lead_count 0
+  set stronger {}
   foreach lead $leads {
     lassign $lead net pin_name x y
     $net setDoNotTouch 0
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+
+    # Drive the branch with a BUFx24
+    # In run 54 the lead of u_handler5/pkt_data[251] found no room right
+    # below the pin and stood 38 um away, and its input came out at
+    # 0.323 ns at sign-off, just over the limit, behind a BUFx16f.
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $stronger [$driver getInst]] < 0} {
+      set driver_inst [$driver getInst]
+      lappend stronger $driver_inst
+      $driver_inst setDoNotTouch 0
+      replace_cell [get_cells [$driver_inst getName]] $branch_master
+      set input_net [[$driver_inst findITerm A] getNet]
+      set input_wire [$input_net getWire]
+      if {$input_wire ne "NULL"} {
+        odb::dbWire_destroy $input_wire
+      }
     }
     set buffer [insert_buffer -buffer_cell $lead_master -load_pins [get_pins $pin_name] \
       -location [list $x [expr {$y - 3.0}]] -buffer_name "column_lead_$lead_count" \
