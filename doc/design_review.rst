@@ -119,8 +119,8 @@ fix only once it passes.
      - high
      - A top strip lies above H7, which is placed MX. The notch is
        470 x 140 um, 23.5% of the box.
-     - floorplan check (``make top-check``), top run 34: detailed routing
-       ends with no violation
+     - floorplan check (``make top-check``), top runs 34 and 55: detailed
+       routing ends with no violation
    * - R12
      - The merge crossed the inside corner twice. Column 1's bus went west
        into the hub and 625 host outputs came back east through the same
@@ -128,18 +128,19 @@ fix only once it passes.
      - high
      - The hub merges H0 and H7 and sends one bus east. The final merge and
        the host port sit at the corner under the ``hw_`` pins.
-     - top global route: overflow and congestion map, and top run 34, whose
-       detailed routing ends with no violation. Global routing after the
-       tree still overflows by 871 tracks, some of them in the north strip
-       west of the first merge stage.
+     - top global route: overflow and congestion map, and top runs 34 and
+       55, whose detailed routing ends with no violation. Global routing
+       after the tree still overflows, by 505 tracks in run 55 (871 in run
+       34), some of them in the north strip west of the first merge stage.
    * - R13
      - A 30 um south strip carried 900 signals on 1,093 tracks of M4 and M6,
        82%, over capacity after derating.
      - medium
      - The south strip is 45 um, 1,640 tracks, 55% used.
-     - top global route: overflow and congestion map, and top run 34, whose
-       detailed routing ends with no violation. The climbs over H0 each
-       stand on an M7 track of their own.
+     - top global route: overflow and congestion map, and top runs 34 and
+       55, whose detailed routing ends with no violation. The climbs over H0
+       each stand on an M7 track of their own, and from run 46 on each kept
+       wire is bounded to its straight length before every routing step.
    * - R14
      - The locked cell ceilings of twice the estimates, with sign-off's
        factor of 1.5, allow three times the estimate.

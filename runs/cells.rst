@@ -92,3 +92,8 @@ sign-off's count, run 21), and the top, synthesized against the views of
 that handler, to 39,361. The total is 39,361 plus eight times 20,460,
 203,041 against the plan's 209,000. After layout the handler has 28,997
 placed cells (run 21).
+
+With the reset's bound to the outputs moved from the functional constraints
+to the layout's own (commit ``e41a0ee``), the top synthesizes to 39,332
+cells (top run 52, which run 55 was built from). The total is 39,332 plus
+eight times 20,460, 203,012 against the plan's 209,000.

@@ -675,7 +675,7 @@ ir          pass on both rails; the north strip's top rail, two rows short of
             the notch, now meets a strap
 =========== ===================================================================
 
-The full sign-off of run 42 is recorded below.
+The full sign-off of run 42 was stopped in its DRC (Top-level sign-off).
 
 Run 45 put H7's leads on BUFx8, let the ECO size the kept buffers (in
 run 46, 68 of the 6,231 ended on another cell than the one placed) and
@@ -707,37 +707,75 @@ aims setup 10 ps and hold 30 ps up. Before the ECO the routed top had
 +49.6 ps of setup (run 46: -69.7 ps); after it +15.3 ps and hold +20.8 ps,
 with no pin over a limit in the flow's report.
 
+Sign-off of run 50 (``--only slack,electrical``): hold met (+12.1 ps),
+setup 12.7 ps short on four of the distribution's paths to H6
+(``u_dist.g_group[1].fill_data_q[41]`` to ``u_handler6/fill_data[41]``),
+which the flow read with 15 ps to spare, and two of H6's pins over their
+slew limits by up to 0.024 ns at the end of BUFx16f branches (0.309 ns at
+``u_handler6/pkt_base[39]``, which the flow read at 0.253 ns).
+
+Runs 51 to 55: the last slew misses
+-----------------------------------
+
+Run 51 aimed setup 25 ps up in the ECO. Its first and third rounds fell
+short of that margin after the hold repair and were undone, so it ended
+with hold at +9.9 ps and was dropped. Run 52 rebuilt the top from
+synthesis (39,332 cells) with the reset's stale bound moved to the
+layout's constraints and the late net derate at 1.15 there. The ECO, at
+10 ps for setup, 30 ps for hold and 20% of the slew limit, freed the 26
+kept wires that reached a load at over 200 ps. Sign-off
+(``--only slack,electrical``) met setup (+13.1 ps) and hold (+19.8 ps),
+with four pins of the second row over their slew limits:
+
+============================== ========== ======== ==========================
+Pin                            Limit      Run 52   Driver and wire
+============================== ========== ======== ==========================
+``u_handler4/pkt_data[476]``   0.2845 ns  0.353 ns BUFx16f, 185 um, freed, and
+                                                   left 11% over by the repair
+``u_handler5/pkt_length[3]``   0.3192 ns  0.334 ns BUFx16f, 216 um
+``u_handler6/pkt_base[38]``    0.2852 ns  0.294 ns BUFx16f
+``u_handler6/fill_data[20]``   0.3196 ns  0.326 ns BUFx16f
+============================== ========== ======== ==========================
+
+Run 53 freed more wires (over 150 ps) and kept 30% of the limit free; the
+repair still left ``u_handler4/pkt_data[476]`` 11% over, and the run was
+dropped. Run 54 gives every column branch that reaches a handler's pin at
+over 200 ps on the flow's extraction a BUFx8 of its own right below that
+pin, in the channel between the rows (28 pins), and routes the branch
+again before the repair. The flow then had no pin over a limit. Its full
+sign-off was started and stopped after 35 minutes: every check that had
+ended passed (lock, size, structure, placement, design, bench, coverage,
+crossings, equivalence, parasitics, slack, corners, grid, RTL, gate-level
+simulation, macros, power, mutants, IR) except electrical, with one pin
+over: the input of the lead for ``u_handler5/pkt_data[251]`` at 0.3231 ns
+against 0.32 ns. That lead had found no room right below the pin and stood
+38 um east of it, so its branch ran 186 um.
+
+Run 55 drives each led branch with a BUFx24. ``--only slack,electrical``
+passed: setup +22.3 ps, hold +19.8 ps, no pin over a slew limit. The full
+sign-off of run 55 passed, as Top-level sign-off records.
+
 Not done or not checked
 -----------------------
 
-* Global routing after the tree still overflows (871 tracks in run 34),
-  though detailed routing is clean, in the north strip where the host port's guide meets the first merge
-  stage's, in the hub just above H0 and at the west end of the south
-  distribution registers. None of it was worked on.
-* Run 26's later tree and its hold misses on the fill inputs (-131 ps at
-  the buffer limit) are answered by run 29's faster tree and the port
-  buffers (hold met on estimates with 4,455 buffers), but no routed layout
-  of runs 27 to 31 reached sign-off, so this is not shown after extraction.
-* The far handlers' scan inputs and the scan outputs missed their
-  functional budget in runs 24 and 26 (-102.0 ps at sign-off of run 26).
-  Their setup paths in the functional mode are now false, with the
-  reasons given above, and the shift mode still times them.
-* The output ``ck_credit`` missed setup at sign-off by 47.8 ps from
-  ``rst_n`` in run 26, through the gate that forces it low. That path now
-  has one core period plus the output's budget of half a period.
-* Setup in the shift mode missed by 37.5 ps in run 24 and by 28.3 ps in
-  run 26 on the register reads from the crossing (``u_cfg_cdc.access_addr``
-  to ``u_core_regs.access_rdata``) under the crossing bound of 1,250 ps.
-  Runs 27 to 31 did not reach sign-off, so this is not known for them.
-* The path from H0's ``req_valid`` through the hub's merge grant back to
-  its ``req_ready`` missed setup by 53.8 ps on estimates after run 27's
-  tree, and met in runs 28 to 30. It is a combinational round trip through
-  the top, which the handler's port budgets leave 250 ps for.
-* Sign-off's clock check was still auditing endpoints 27 minutes after the
-  other two groups had ended on run 24, and it was stopped, so it gave no
-  verdict. It was not run on run 26, and neither was the full sign-off
-  run.
-* The grid's drop was not analysed, with the M7 straps at 21.6 um either.
-  Since run 27 the grid stays inside the die.
-* Runs 24 and 26 read a pinned copy of the handler's views. From run 27 on
-  the top reads the handler flow's own views.
+* Global routing after the tree still overflows (505 tracks in runs 52 to
+  55, 871 in run 34), though detailed routing ends clean, in the north
+  strip where the host port's guide meets the first merge stage's, in the
+  hub just above H0 and at the west end of the south distribution
+  registers. None of it was worked on.
+* The flow's extraction reads long wires faster than sign-off's: by 20 to
+  40 ps of setup on wire-heavy paths, by up to 24% of slew at the far end
+  of a climb, and by about 30 ps of skew between gated clock branches at
+  the fast corner. The layout makes up for it with margins (late net
+  derate 1.15, crossing bounds 60 ps tighter, hold 30 ps and 20% of the
+  slew limit in the ECO), which were set from runs 42 to 55 only. They are
+  no model of sign-off's extraction, and a new layout may need them
+  again.
+* The ECO's rounds end short of its hold and slew targets in the flow
+  (run 55: hold +20.8 ps against 30 ps, 89 pins within 20% of a slew
+  limit), since further hold buffers would cost setup.
+* One of the 28 leads in the channel between the rows stood 38 um from
+  its pin in run 54, as legalization found no room nearer; its branch is
+  now driven by a BUFx24 instead. Room in that channel was not measured.
+* The top's views (``make top-abstract``) were written from run 55 and
+  read by nothing in this project.

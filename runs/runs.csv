@@ -38,3 +38,9 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 45,dtu_top,39361,run 42 with H7's leads on BUFx8; the ECO may size the kept buffers and aims setup 25 ps up,final,34.7,0,14.7,1056,0,,,,
 46,dtu_top,39361,run 45 with the kept nets bounded in length before each routing step,final,30.0,0,10.5,360,0,,,13.0,-9.1
 47,dtu_top,39361,run 46 with the ECO aiming hold 30 ps up and keeping 20% of the slew limit free,final,27.0,0,16.3,360,0,,,-12.3,-0.8
+50,dtu_top,39361,column branches on BUFx16f; crossings 60 ps tighter in the layout; ECO setup 10 ps and hold 30 ps,final,14.8,0,20.8,360,0,,,-12.7,12.1
+51,dtu_top,39361,run 50 with the ECO aiming setup 25 ps up (dropped: rounds undone),final,,,9.9,360,0,,,,
+52,dtu_top,39332,resynthesized; reset bound to the outputs moved to the layout; late net derate 1.15 in the layout; kept wires over 200 ps freed,final,9.9,0,20.8,505,0,,,13.1,19.8
+53,dtu_top,39332,run 52 freeing wires over 150 ps and keeping 30% of the slew limit (dropped),final,,,19.8,505,0,,,,
+54,dtu_top,39332,run 52 with a BUFx8 lead below each handler pin that a column branch reaches at over 200 ps,final,5.3,0,20.8,505,0,,,,
+55,dtu_top,39332,run 54 with the led branches driven by BUFx24,final,5.3,0,20.8,505,0,,,22.3,19.8
