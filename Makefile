@@ -46,11 +46,13 @@ libs: $(SS_CELL_LIBS) $(SS_MACRO_LIBS)
 HANDLER_SYNTH := $(BUILD_DIR)/dtu_handler/synth
 TOP_SYNTH := $(BUILD_DIR)/dtu_top/synth
 
-# The top takes the handler from its hardened timing view once the layout
-# has written one, and as a black box with the RTL's ports until then.
-HANDLER_VIEW ?= $(BUILD_DIR)/dtu_handler/results/asap7/dtu_handler/base/dtu_handler_slow.lib
-TOP_MACRO_LIBS = $(wildcard $(HANDLER_VIEW))
-TOP_BLACKBOXES = $(if $(TOP_MACRO_LIBS),,dtu_handler)
+# The top takes the handler as a black box with the RTL's ports, whether or
+# not the handler's layout has written its views. The signed-off top of run
+# 55 was synthesized so (39,332 cells). Against the handler's slow view,
+# synthesis gave 39,361 cells and so another layout, which the build would
+# then not repeat.
+TOP_MACRO_LIBS =
+TOP_BLACKBOXES = dtu_handler
 
 $(HANDLER_SYNTH)/dtu_handler.v: $(HANDLER_RTL) $(CONSTRAINTS) tools/synth.tcl | libs
 	@echo "== dtu_handler: synthesis"
@@ -106,7 +108,7 @@ signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
 	$(SIGNOFF) signoff/dtu_top.toml
 
-signoff: signoff-top top-abstract top-scan-shift top-scan-shift-fault handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
+signoff: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload
@@ -189,14 +191,14 @@ early-handler-placed: $(HANDLER_PLACED_DEF)
 	$(SIGNOFF) signoff/dtu_handler.toml --early $< --out $(BUILD_DIR)/signoff-early/dtu_handler-placed
 
 # Continuous integration
-# Function checks of both levels, the handler through placement with its
-# checks, equivalence of the placed netlist, early sign-off of both levels
-# and the floorplan checks.
+# Function checks of both levels with coverage, which joined at the RTL
+# freeze, the handler through placement with its checks, equivalence of the
+# placed netlist, early sign-off of both levels and the floorplan checks.
 .PHONY: ci ci-function
 ci-function:
 	@echo "== function checks of both levels"
-	$(SIGNOFF) signoff/dtu_handler.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function-handler
-	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function-top
+	$(SIGNOFF) signoff/dtu_handler.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-handler
+	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-top
 
 ci: ci-function handler-place handler-placed-check handler-placed-check-bad handler-equiv \
   early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
@@ -231,10 +233,14 @@ top-scan-shift-fault:
 
 # SLVT share of the routed handler, and its trial at a 1% limit
 VT_SHARE = python3 flow/checks/vt_share.py
-.PHONY: handler-vt-share handler-vt-share-bad
+.PHONY: handler-vt-share handler-vt-share-bad top-vt-share
 handler-vt-share:
 	@echo "== dtu_handler: SLVT share"
 	$(VT_SHARE) $(HANDLER_RESULTS)/6_final.def
+
+top-vt-share:
+	@echo "== dtu_top: SLVT share"
+	$(VT_SHARE) $(TOP_RESULTS)/6_final.def
 
 handler-vt-share-bad:
 	@echo "== dtu_handler: SLVT share at a 1% limit, which must fail"
