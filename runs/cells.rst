@@ -95,5 +95,9 @@ placed cells (run 21).
 
 With the reset's bound to the outputs moved from the functional constraints
 to the layout's own (commit ``e41a0ee``), the top synthesizes to 39,332
-cells (top run 52, which run 55 was built from). The total is 39,332 plus
-eight times 20,460, 203,012 against the plan's 209,000.
+cells with the handler as a black box (top run 52, which run 55 was built
+from), and to 39,361 against the handler's slow view. Since commit
+``8b10b8b`` every build synthesizes the top with the black box, as the
+signed-off run 55 was. The total is 39,332 plus eight times 20,460, 203,012
+against the plan's 209,000. After layout the top has 89,731 placed cells
+(run 55, taps and fill left out), and the whole design 321,707.
