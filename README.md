@@ -95,7 +95,7 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks |
+| `make ci` | the test command: function checks of both levels with coverage, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks |
 | `make synth-handler synth-top` | synthesis of each level, cell counts in the log |
 | `make handler-place`, `handler-cts`, `handler-route`, `handler-final`, `handler-abstract` | the handler's layout stages and its views for the top |
 | `make top-floorplan top-place top-cts top-route top-final` | the top level's layout stages; the final stage runs the timing ECO on the routed top ahead of the fillers |
