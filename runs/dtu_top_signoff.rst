@@ -61,6 +61,13 @@ Check                     Result
                           session of its own
 ========================= ====================================================
 
+A clean clone of commit ``8b10b8b``, built with ``make handler-abstract
+top-final`` on eight threads, gave every stage's database of both levels
+with the same checksum as the signed-off layouts (handler ``5_3_fillcell``
+``96d3f726``, top ``5_3_fillcell`` ``ee672e06``), so the committed flow
+repeats run 55. Run 55 itself was built in two steps, the route of run 52
+and the ECO stage of commit ``1669d0c``.
+
 What sign-off noted without failing:
 
 * Equivalence of the routed netlist with the RTL is not a full proof: 6 of
