@@ -67,7 +67,7 @@ Closed:
 
 Open:
 
-- The walk step's two forms are proved equal at the walk unit's ports (k-induction on z3 under the handler's three rules, with the equivalence checker proving the netlist against its RTL). Since the handler refuses entries whose index is not below its count, the equivalence checker finds no difference at the handler's ports either, but it gives no proof there (no answer within its budget). This item stands in `signoff/pending`.
+- The walk step's two forms are proved equal at the walk unit's ports (k-induction on z3 under the handler's three rules, with the equivalence checker proving the netlist against its RTL). Since the handler refuses entries whose index is not below its count, the equivalence checker finds no difference at the handler's ports either, but it gives no proof there: no answer within 1,800 s, nor within 3,600 s in a later try, whose diagnosis names 1,557 registers of the serial form left unknown by the reset and suggests letting them take their values after reset, which was not tried. This item stands in `signoff/pending`.
 - The top's layout reaches sign-off through margins that make up for the flow's faster reading of long wires (late net derate 1.15, crossing bounds 60 ps tighter, hold 30 ps and 20% of the slew limit in the ECO, a lead buffer below the slowest column branches' pins). They were set from runs 42 to 55 and are no model of sign-off's extraction (Top-level congestion, clock tree and routing, section Not done or not checked).
 - Global routing of the top after the tree still overflows by 505 tracks, though detailed routing ends clean.
 - Sign-off's equivalence of the routed top with its RTL rests on random simulation for 6 of 54,435 compare points (`u_host_port.write_bytes`), and four mutants survive with the reason the testbench's notes give.
