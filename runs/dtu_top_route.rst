@@ -701,6 +701,14 @@ missed on the crossing again (-12.3 ps, the flow reading 27.4 ps to
 spare), and the same four pins at H5 stayed over, since the ECO did not
 size their BUFx10 drivers.
 
+Runs 43, 44, 48 and 49 decided nothing and are not in the table. Runs 43
+and 48 asked the ECO for more rounds, and it ended after the same three
+with the same result. Run 44 stopped at once, as the ECO's hook path was
+taken from the wrong makefile. Run 49 was stopped during placement: its
+setting was meant for a flow that this one is not, and a test on run 47
+showed that the corresponding command read the crossing path 800 ps short,
+far from sign-off's -12 ps.
+
 Run 50 drives the column branches with a BUFx16f and tightens the
 crossing bounds by 60 ps in the layout's constraints only, and the ECO
 aims setup 10 ps and hold 30 ps up. Before the ECO the routed top had
