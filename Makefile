@@ -231,7 +231,8 @@ top-scan-shift-fault:
 	$(SCAN_SHIFT_TOP) --fault cut --chain 6
 	$(SCAN_SHIFT_TOP) --fault swap --chain 13
 
-# SLVT share of the routed handler, and its trial at a 1% limit
+# SLVT share of the routed handler, and its trial at a 0.1% limit, below the
+# 0.91% that the signed-off layout has
 VT_SHARE = python3 flow/checks/vt_share.py
 .PHONY: handler-vt-share handler-vt-share-bad top-vt-share
 handler-vt-share:
@@ -243,9 +244,9 @@ top-vt-share:
 	$(VT_SHARE) $(TOP_RESULTS)/6_final.def
 
 handler-vt-share-bad:
-	@echo "== dtu_handler: SLVT share at a 1% limit, which must fail"
+	@echo "== dtu_handler: SLVT share at a 0.1% limit, which must fail"
 	@mkdir -p $(BUILD_DIR)/ci
-	! $(VT_SHARE) --limit 1 $(HANDLER_RESULTS)/6_final.def > $(BUILD_DIR)/ci/vt_share_bad.log
+	! $(VT_SHARE) --limit 0.1 $(HANDLER_RESULTS)/6_final.def > $(BUILD_DIR)/ci/vt_share_bad.log
 	grep '^vt_share: FAIL SLVT share' $(BUILD_DIR)/ci/vt_share_bad.log
 
 # The handler's own checks on its routed layout
