@@ -146,11 +146,18 @@ TOP_SDC := $(TOP_SDC_FUNC)
 include flow/flow.mk
 include flow/checks/checks.mk
 
-# Walk step: serial form against the restructured one
+# Walk step: serial form against the restructured one, at the walk unit
 .PHONY: walk-equiv
 walk-equiv:
 	@echo "== walk: serial against restructured"
 	$(call walk_equiv,$(BUILD_DIR)/walk_equiv)
+
+# Walk step at the handler's ports: a handler with each form, side by side,
+# by k-induction with the open prover, a cover run and a mutant that must fail
+.PHONY: walk-proof
+walk-proof:
+	@echo "== walk: serial against restructured at the handler's ports"
+	tests/walk_proof/run.sh $(BUILD_DIR)/walk_proof
 
 # Placed-design check
 # Every endpoint constrained, every constraint matching an object, macros
@@ -192,15 +199,16 @@ early-handler-placed: $(HANDLER_PLACED_DEF)
 
 # Continuous integration
 # Function checks of both levels with coverage, which joined at the RTL
-# freeze, the handler through placement with its checks, equivalence of the
-# placed netlist, early sign-off of both levels and the floorplan checks.
+# freeze, the walk proof at the handler's ports, the handler through
+# placement with its checks, equivalence of the placed netlist, early
+# sign-off of both levels and the floorplan checks.
 .PHONY: ci ci-function
 ci-function:
 	@echo "== function checks of both levels"
 	$(SIGNOFF) signoff/dtu_handler.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-handler
 	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-top
 
-ci: ci-function handler-place handler-placed-check handler-placed-check-bad handler-equiv \
+ci: ci-function walk-proof handler-place handler-placed-check handler-placed-check-bad handler-equiv \
   early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
 	@echo "== CI passed"
 
