@@ -284,8 +284,15 @@ select, one add) stays in the repository as the reference. It is proven
 equal to the restructured form at the walk unit's ports, under the rules
 that the handler gives the walk (the slot copy is held while a walk runs,
 the outputs are read only with a write, and every entry's indices lie below
-their counts). No proof exists at the handler's ports yet. Both forms are
-timed for the hand-off note on the restructuring. The walk step must keep at least
+their counts), and at the handler's ports: a handler with each form, side by
+side under the top's packet rule (a first beat only once the previous
+packet is done), give the same outputs in every cycle after the reset,
+register for register. The proof shows on the way that the handler keeps
+the walk's rules: no header reaches it while a packet is checked or walked,
+so the slot copy stands still, and the restructured walk's stored level
+flags, block size and row span equal what the serial form derives from its
+indices whenever a walk runs. Both forms are timed for the hand-off note on
+the restructuring. The walk step must keep at least
 100 ps of setup slack at SS after placement, because the ECO adds its
 zero-length skip to this path.
 

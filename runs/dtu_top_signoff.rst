@@ -68,6 +68,20 @@ with the same checksum as the signed-off layouts (handler ``5_3_fillcell``
 repeats run 55. Run 55 itself was built in two steps, the route of run 52
 and the ECO stage of commit ``1669d0c``.
 
+A clean clone of commit ``723318c`` then ran ``make signoff`` as one command,
+with ten sign-off cores and eight router threads. It rebuilt both levels and
+their views, and the sign-off command passed on each with the figures above
+(handler: 27 passed; top: 29 passed; in both the lock check had nothing to
+compare in that folder). The run took 1 h 29 min to the point where it
+stopped, with 20 GB at the peak; the top's DRC took 3,820 s of it. It stopped
+at the handler's SLVT-share trial on a bad input: its 1% limit lay above the
+layout's 0.91% share, so the check passed where it had to fail. With the
+limit at 0.1% (commit ``b20c3d0``) the rest of ``make signoff`` ran in the
+same build folder and passed: scan shift of the handler with its damaged
+chains, both SLVT trials, the four-state reset check with its fault, flat
+timing (setup +25.14 ps, hold +18.53 ps, the same as above) with its bad
+inputs, and the summed IR drop with its bad inputs.
+
 What sign-off noted without failing:
 
 * Equivalence of the routed netlist with the RTL is not a full proof: 6 of

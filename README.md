@@ -27,6 +27,13 @@ report, a review or a failing test, and line and branch coverage runs in CI
 with the function checks. A clean clone of commit `8b10b8b`, built with
 `make handler-abstract top-final` on eight threads, gave every stage's
 database with the same checksum as the signed-off layouts of both levels.
+A clean clone of commit `723318c` ran `make signoff` as one command: both
+levels were rebuilt and signed off again with the same figures (SIGNOFF
+PASS; the lock check had nothing to compare in that folder, as in CI), in
+1 h 29 min with ten sign-off cores and 20 GB at the peak. It stopped at the
+handler's SLVT-share trial on a bad input, whose 1% limit lay above the
+layout's 0.91% share; with the limit at 0.1% (commit `b20c3d0`) the rest of
+`make signoff` ran in the same build and passed, each bad input failing.
 
 | Target | Limit | Handler (run 21) | Top (run 55) |
 |---|---|---|---|
@@ -63,11 +70,11 @@ Closed:
 - RTL of both levels, the reference model and the twelve-run testbench, which passes on both levels' sign-off `bench` check (`make bench`).
 - The handler partition from synthesis to GDS with its LEF and per-corner Liberty views, each corner written in a session of its own, signed off (SIGNOFF PASS, 28 checks passed, 6 not applicable).
 - The top level from synthesis to GDS with its LEF and per-corner Liberty views (`make top-abstract`), signed off (SIGNOFF PASS, 29 checks passed, 5 not applicable): L-shaped outline with a 23.5% notch, eight handlers, strips and hub as planned, chains 16 to 19 stitched after the tree, a buffer at every port that switches, the long buses on kept buffers whose wires are bounded to their straight length, and a timing ECO on the routed top against extracted wires (Top-level congestion, clock tree and routing, sections Runs 41 to 50 and Runs 51 to 55).
+- The walk step's two forms are proved equal at the handler's ports (`make walk-proof`, in CI): a handler with each form, side by side under the top's packet rule, give the same outputs in every cycle after the reset, register for register, by k-induction with SymbiYosys and yices; a cover run reaches a walk that writes and ends, and a mutant of the serial walk is told apart. The proof reads clock gates as enables and each SRAM as any read data, the same for both handlers while their inputs agree, which it shows, and lets the registers that the reset leaves unset hold the same values in both. The equivalence checker gave no answer there (Walk proof at the handler's ports, in `runs/`), so the open prover stands in for this step. At the walk unit the serial RTL is proved against the restructured RTL (k-induction on z3) and the restructured netlist against its RTL (the equivalence checker), `make walk-equiv`.
 - The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), SLVT share of the routed top (`make top-vt-share`), scan shift simulation of the routed top through all 20 chains (`make top-scan-shift`, damaged chains in `make top-scan-shift-fault`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist is proved equal to the RTL in CI.
 
 Open:
 
-- The walk step's two forms are proved equal at the walk unit's ports (k-induction on z3 under the handler's three rules, with the equivalence checker proving the netlist against its RTL). Since the handler refuses entries whose index is not below its count, the equivalence checker finds no difference at the handler's ports either, but it gives no proof there: no answer within 1,800 s, nor within 3,600 s in a later try, whose diagnosis names 1,557 registers of the serial form left unknown by the reset and suggests letting them take their values after reset, which was not tried. This item stands in `signoff/pending`.
 - The top's layout reaches sign-off through margins that make up for the flow's faster reading of long wires (late net derate 1.15, crossing bounds 60 ps tighter, hold 30 ps and 20% of the slew limit in the ECO, a lead buffer below the slowest column branches' pins). They were set from runs 42 to 55 and are no model of sign-off's extraction (Top-level congestion, clock tree and routing, section Not done or not checked).
 - Global routing of the top after the tree still overflows by 505 tracks, though detailed routing ends clean.
 - Sign-off's equivalence of the routed top with its RTL rests on random simulation for 6 of 54,435 compare points (`u_host_port.write_bytes`), and four mutants survive with the reason the testbench's notes give.
@@ -89,23 +96,25 @@ Open:
 ## Building
 
 You need the installed tools named in `tools/README.rst`, OpenROAD-flow-scripts
-with its ASAP7 platform in `$FLOW_HOME`, Verilator, OpenROAD, KLayout and the
-`signoff` command, which is the project's sign-off. Only its verdict
+with its ASAP7 platform in `$FLOW_HOME`, Verilator, OpenROAD, KLayout,
+Yosys with its SystemVerilog reader, SymbiYosys with z3 and yices for the
+walk proofs, and the `signoff` command, which is the project's sign-off. Only its verdict
 SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels with coverage, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks |
+| `make ci` | the test command: function checks of both levels with coverage, the walk proof at the handler's ports, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks |
 | `make synth-handler synth-top` | synthesis of each level, cell counts in the log |
 | `make handler-place`, `handler-cts`, `handler-route`, `handler-final`, `handler-abstract` | the handler's layout stages and its views for the top |
 | `make top-floorplan top-place top-cts top-route top-final` | the top level's layout stages; the final stage runs the timing ECO on the routed top ahead of the fillers |
 | `make top-abstract` | the top's LEF and Liberty views, one corner a session |
 | `make bench` | the testbench through the sign-off command on the RTL |
-| `make walk-equiv` | the walk step's serial form against its restructured form |
+| `make walk-equiv` | the walk step's serial form against its restructured form at the walk unit, and a try at the handler's ports with the equivalence checker, which gives no answer |
+| `make walk-proof` | the walk step's two forms at the handler's ports, with the open prover, a cover run and a mutant |
 | `make handler-own-checks` | scan shift simulation and SLVT share of the routed handler, with their bad inputs |
 | `make top-scan-shift` | scan shift simulation of the routed top with its eight handlers, and `make top-scan-shift-fault` on damaged chains |
 | `make flat-timing`, `make ir-sum` | flat timing of the top with its eight handlers in every mode and corner, and the two levels' IR drop added per rail, after both sign-off runs |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks; its parts were run one by one for the figures above, not as one command |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks; run as one command on a clean clone, see Status |
 
 A layout takes minutes (the top about ten on eight threads); the top's
 sign-off run takes well over an hour, most of it in DRC and the clock
