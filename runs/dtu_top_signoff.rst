@@ -75,10 +75,13 @@ their views, and the sign-off command passed on each with the figures above
 compare in that folder). The run took 1 h 29 min to the point where it
 stopped, with 20 GB at the peak; the top's DRC took 3,820 s of it. It stopped
 at the handler's SLVT-share trial on a bad input: its 1% limit lay above the
-layout's 0.91% share, so the check passed where it had to fail. With the
+layout's 0.91% share, so the check passed where it had to fail. Before that,
+the top's views, its scan shift through all 20 chains with the damaged
+chains caught, its SLVT share (4.16%) and the handler's scan shift with its
+damaged chains had passed. With the
 limit at 0.1% (commit ``b20c3d0``) the rest of ``make signoff`` ran in the
-same build folder and passed: scan shift of the handler with its damaged
-chains, both SLVT trials, the four-state reset check with its fault, flat
+same build folder and passed: the handler's scan shift again, both SLVT
+trials, the four-state reset check with its fault, flat
 timing (setup +25.14 ps, hold +18.53 ps, the same as above) with its bad
 inputs, and the summed IR drop with its bad inputs.
 

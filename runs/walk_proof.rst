@@ -56,7 +56,7 @@ handlers from the RTL and proves it with SymbiYosys and yices:
   restructured walk's flags, block size and row span equal to what the
   serial form derives from its indices.
 
-Run at commit ``c448290``, 100 s on one core::
+Run at commit ``c448290``, 109 s on one core::
 
     share_regs: 432 registers of u_b tied to u_a and checked, 4 SRAM read registers tied, 7 registers without a namesake
     walk_proof: prover job prove (prove, depth 1)
