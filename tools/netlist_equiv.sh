@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# Placed netlist against the RTL
+# Placed or synthesized netlist against the RTL
 set -euo pipefail
 
-# usage: tools/netlist_equiv.sh TOP ODB STAGES WORK_DIR LIBS... -- RTL...
+# usage: tools/netlist_equiv.sh TOP ODB|NETLIST STAGES WORK_DIR LIBS... -- RTL...
+# EQUIV_CLOCKS lists the clocks (clk by default); with more than one, the
+# checker's control rule is off, so glitches and crossings go unchecked.
+# EQUIV_BLACKBOXES lists modules of the RTL kept as boxes, compared at their
+# pins.
 if [[ $# -lt 6 ]]; then
-  echo "usage: tools/netlist_equiv.sh TOP ODB STAGES WORK_DIR LIB... -- RTL..." >&2
+  echo "usage: tools/netlist_equiv.sh TOP ODB|NETLIST STAGES WORK_DIR LIB... -- RTL..." >&2
   exit 64
 fi
 top=$1
@@ -34,13 +38,18 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 cd "$work"
 
-# Write the placed netlist
-say "writing the netlist of $odb"
-cat > in/export.tcl << 'EOF'
+# Write the placed netlist, or take the synthesized one
+if [[ $odb == *.odb ]]; then
+  say "writing the netlist of $odb"
+  cat > in/export.tcl << 'EOF'
 read_db $::env(EQ_ODB)
 write_verilog $::env(EQ_NET)
 EOF
-EQ_ODB=$odb EQ_NET=in/placed.v laypnr -exit -no_splash -no_init in/export.tcl > export.log 2>&1
+  EQ_ODB=$odb EQ_NET=in/placed.v laypnr -exit -no_splash -no_init in/export.tcl > export.log 2>&1
+else
+  say "reading the netlist $odb"
+  cp "$odb" in/placed.v
+fi
 
 # Take the scan outputs off a copy of the netlist
 # The chains are stitched after synthesis, so scan_out is compared nowhere;
@@ -60,6 +69,10 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
+read -r -a boxes <<< "${EQUIV_BLACKBOXES:-}"
+for box in "${boxes[@]}"; do
+  lib_args+=(--blackbox "$box")
+done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out -o in/ref.v --findings in/findings.txt \
   "${rtl[@]}" > ref.log 2>&1
 if grep -Eq "^(stop|undriven|full_case|parallel_case|z) " in/findings.txt; then
@@ -71,6 +84,12 @@ cp -r "$stages" in/stages
 
 # Write the job
 quoted=$(printf "'%s', " "${libs[@]}")
+read -r -a clocks <<< "${EQUIV_CLOCKS:-clk}"
+clock_list=$(printf "'%s', " "${clocks[@]}")
+control_line=""
+if [[ ${#clocks[@]} -gt 1 ]]; then
+  control_line=$'\ncontrol_rule: off'
+fi
 cat > job.yaml << EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -81,7 +100,7 @@ liberty_files: [${quoted%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]${control_line}
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 threads: ${EQUIV_THREADS:-4}
@@ -96,7 +115,7 @@ status=0
 eqcheck --config job.yaml > equiv.out 2>&1 || status=$?
 grep -m1 "Verdict" equiv.out || tail -3 equiv.out
 if [[ $status -eq 0 ]]; then
-  say "$top: the placed netlist equals the RTL with scan_en and test_mode at 0"
+  say "$top: the netlist equals the RTL with scan_en and test_mode at 0"
 else
   say "$top: no proof (exit $status)"
 fi

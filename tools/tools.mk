@@ -20,5 +20,7 @@ tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # Walk step equivalence: $(call walk_equiv,WORK_DIR)
 walk_equiv = tools/walk_equiv.sh $(1)
 
-# Placed netlist against the RTL: $(call netlist_equiv,TOP,ODB,STAGES,WORK_DIR,LIBS,RTL)
+# Placed or synthesized netlist against the RTL:
+# $(call netlist_equiv,TOP,ODB or NETLIST,STAGES,WORK_DIR,LIBS,RTL), with
+# EQUIV_CLOCKS and EQUIV_BLACKBOXES in the environment when needed
 netlist_equiv = tools/netlist_equiv.sh $(1) $(2) $(3) $(4) $(5) -- $(6)
