@@ -108,7 +108,8 @@ signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
 	$(SIGNOFF) signoff/dtu_top.toml
 
-signoff: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad
+signoff: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
+  top-equiv top-equiv-bad walk-proof
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload
@@ -191,6 +192,25 @@ handler-equiv: handler-place | libs
 	$(call netlist_equiv,dtu_handler,$(HANDLER_RESULTS)/3_place.odb,$(HANDLER_SYNTH)/stages,\
 	  $(BUILD_DIR)/ci/equiv-handler,$(SS_CELL_LIBS) $(SS_MACRO_LIBS),$(HANDLER_RTL))
 
+# Synthesized top against the RTL, with the handlers as boxes compared at
+# their pins, and a damaged copy of the netlist, which must fail: the gate
+# before u_host_port.write_bytes[0], whose next state sign-off's own
+# comparison leaves to random simulation, of another kind
+TOP_EQUIV_ENV = EQUIV_CLOCKS="clk hclk" EQUIV_BLACKBOXES=dtu_handler
+TOP_EQUIV_BAD := $(BUILD_DIR)/ci/equiv-top-bad
+.PHONY: top-equiv top-equiv-bad
+top-equiv: $(TOP_SYNTH)/dtu_top.v | libs
+	@echo "== dtu_top: synthesized netlist against the RTL"
+	$(TOP_EQUIV_ENV) $(call netlist_equiv,dtu_top,$<,$(TOP_SYNTH)/stages,$(BUILD_DIR)/ci/equiv-top,$(SS_CELL_LIBS),$(TOP_RTL))
+
+top-equiv-bad: $(TOP_SYNTH)/dtu_top.v | libs
+	@echo "== dtu_top: a damaged netlist against the RTL, which must differ"
+	@mkdir -p $(TOP_EQUIV_BAD)
+	python3 flow/checks/netlist_fault.py $< 'u_host_port.write_bytes[0]' $(TOP_EQUIV_BAD)/dtu_top.v
+	status=0; $(TOP_EQUIV_ENV) $(call netlist_equiv,dtu_top,$(TOP_EQUIV_BAD)/dtu_top.v,$(TOP_SYNTH)/stages,\
+	  $(TOP_EQUIV_BAD)/work,$(SS_CELL_LIBS),$(TOP_RTL)) || status=$$?; test $$status -eq 1
+	@echo "== the damaged netlist differs from the RTL, as it must"
+
 # Early sign-off on the placed handler
 .PHONY: early-handler-placed
 early-handler-placed: $(HANDLER_PLACED_DEF)
@@ -200,8 +220,9 @@ early-handler-placed: $(HANDLER_PLACED_DEF)
 # Continuous integration
 # Function checks of both levels with coverage, which joined at the RTL
 # freeze, the walk proof at the handler's ports, the handler through
-# placement with its checks, equivalence of the placed netlist, early
-# sign-off of both levels and the floorplan checks.
+# placement with its checks, equivalence of the placed handler and the
+# synthesized top with the RTL, early sign-off of both levels and the
+# floorplan checks.
 .PHONY: ci ci-function
 ci-function:
 	@echo "== function checks of both levels"
@@ -209,7 +230,7 @@ ci-function:
 	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-top
 
 ci: ci-function walk-proof handler-place handler-placed-check handler-placed-check-bad handler-equiv \
-  early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
+  top-equiv top-equiv-bad early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
 	@echo "== CI passed"
 
 # Scan shift of the routed handler, and its trials on damaged chains
