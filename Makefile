@@ -195,7 +195,8 @@ handler-equiv: handler-place | libs
 # Synthesized top against the RTL, with the handlers as boxes compared at
 # their pins, and a damaged copy of the netlist, which must fail: the gate
 # before u_host_port.write_bytes[0], whose next state sign-off's own
-# comparison leaves to random simulation, of another kind
+# comparison leaves to random simulation, of another kind. The damaged run
+# takes about four minutes and is left to make signoff.
 TOP_EQUIV_ENV = EQUIV_CLOCKS="clk hclk" EQUIV_BLACKBOXES=dtu_handler
 TOP_EQUIV_BAD := $(BUILD_DIR)/ci/equiv-top-bad
 .PHONY: top-equiv top-equiv-bad
@@ -230,7 +231,7 @@ ci-function:
 	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-top
 
 ci: ci-function walk-proof handler-place handler-placed-check handler-placed-check-bad handler-equiv \
-  top-equiv top-equiv-bad early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
+  top-equiv early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
 	@echo "== CI passed"
 
 # Scan shift of the routed handler, and its trials on damaged chains
