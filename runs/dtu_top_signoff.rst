@@ -89,7 +89,14 @@ What sign-off noted without failing:
 
 * Equivalence of the routed netlist with the RTL is not a full proof: 6 of
   54,435 compare points (``u_host_port.write_bytes``) rest on 20,000
-  random cycles.
+  random cycles. Sign-off's ``equiv`` check proves the routed netlist equal
+  to the synthesized one at every point, and its ``rtl`` check leaves those
+  six to simulation. The project's ``make top-equiv`` (commit ``85c5c7a``)
+  proves the synthesized top equal to the RTL at every point, with the
+  eight handlers as boxes compared at their 6,464 pins, both clocks and
+  ``scan_en`` at 0, in 12 s (667 outputs and 15,974 register bits); the
+  same run on a copy whose gate before ``u_host_port.write_bytes[0]`` was
+  turned from XOR to XNOR (``make top-equiv-bad``) ended with a difference.
 * Four mutants survive (two in the top's own logic, two in the handlers'
   reset synchronizer bypass). They are the ones that the testbench's notes
   list, with the reason no sequence at the top's ports shows them.

@@ -71,13 +71,14 @@ Closed:
 - The handler partition from synthesis to GDS with its LEF and per-corner Liberty views, each corner written in a session of its own, signed off (SIGNOFF PASS, 28 checks passed, 6 not applicable).
 - The top level from synthesis to GDS with its LEF and per-corner Liberty views (`make top-abstract`), signed off (SIGNOFF PASS, 29 checks passed, 5 not applicable): L-shaped outline with a 23.5% notch, eight handlers, strips and hub as planned, chains 16 to 19 stitched after the tree, a buffer at every port that switches, the long buses on kept buffers whose wires are bounded to their straight length, and a timing ECO on the routed top against extracted wires (Top-level congestion, clock tree and routing, sections Runs 41 to 50 and Runs 51 to 55).
 - The walk step's two forms are proved equal at the handler's ports (`make walk-proof`, in CI): a handler with each form, side by side under the top's packet rule, give the same outputs in every cycle after the reset, register for register, by k-induction with SymbiYosys and yices; a cover run reaches a walk that writes and ends, and a mutant of the serial walk is told apart. The proof reads clock gates as enables and each SRAM as any read data, the same for both handlers while their inputs agree, which it shows, and lets the registers that the reset leaves unset hold the same values in both. The equivalence checker gave no answer there (Walk proof at the handler's ports, in `runs/`), so the open prover stands in for this step. At the walk unit the serial RTL is proved against the restructured RTL (k-induction on z3) and the restructured netlist against its RTL (the equivalence checker), `make walk-equiv`.
-- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), SLVT share of the routed top (`make top-vt-share`), scan shift simulation of the routed top through all 20 chains (`make top-scan-shift`, damaged chains in `make top-scan-shift-fault`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist is proved equal to the RTL in CI.
+- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), SLVT share of the routed top (`make top-vt-share`), scan shift simulation of the routed top through all 20 chains (`make top-scan-shift`, damaged chains in `make top-scan-shift-fault`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist and the synthesized top's (with the handlers as boxes, both clocks, `make top-equiv`; a damaged netlist differs in `make top-equiv-bad`) are proved equal to the RTL in CI.
 
 Open:
 
 - The top's layout reaches sign-off through margins that make up for the flow's faster reading of long wires (late net derate 1.15, crossing bounds 60 ps tighter, hold 30 ps and 20% of the slew limit in the ECO, a lead buffer below the slowest column branches' pins). They were set from runs 42 to 55 and are no model of sign-off's extraction (Top-level congestion, clock tree and routing, section Not done or not checked).
 - Global routing of the top after the tree still overflows by 505 tracks, though detailed routing ends clean.
-- Sign-off's equivalence of the routed top with its RTL rests on random simulation for 6 of 54,435 compare points (`u_host_port.write_bytes`), and four mutants survive with the reason the testbench's notes give.
+- Sign-off's own comparison of the top's synthesized netlist with its RTL rests on random simulation for 6 of 54,435 compare points (`u_host_port.write_bytes`). The project's check proves those points too (`make top-equiv`), and sign-off proves the routed netlist equal to the synthesized one at every point, but sign-off's note stands.
+- Four mutants survive, with the reason the testbench's notes give.
 - Sign-off's DRC ran on a sample of windows, as it draws them: 39 of the handler's 192 and 608 of the top's 3,036. Markers in the rules that stock blocks break too (12 rules at the handler, 16 at the top) are not judged.
 - The ECO revision is not built. Its rule is in the plan.
 
@@ -103,7 +104,7 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels with coverage, the walk proof at the handler's ports, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks |
+| `make ci` | the test command: function checks of both levels with coverage, the walk proof at the handler's ports, equivalence of the synthesized top with the RTL, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks |
 | `make synth-handler synth-top` | synthesis of each level, cell counts in the log |
 | `make handler-place`, `handler-cts`, `handler-route`, `handler-final`, `handler-abstract` | the handler's layout stages and its views for the top |
 | `make top-floorplan top-place top-cts top-route top-final` | the top level's layout stages; the final stage runs the timing ECO on the routed top ahead of the fillers |
