@@ -71,7 +71,7 @@ Closed:
 - The handler partition from synthesis to GDS with its LEF and per-corner Liberty views, each corner written in a session of its own, signed off (SIGNOFF PASS, 28 checks passed, 6 not applicable).
 - The top level from synthesis to GDS with its LEF and per-corner Liberty views (`make top-abstract`), signed off (SIGNOFF PASS, 29 checks passed, 5 not applicable): L-shaped outline with a 23.5% notch, eight handlers, strips and hub as planned, chains 16 to 19 stitched after the tree, a buffer at every port that switches, the long buses on kept buffers whose wires are bounded to their straight length, and a timing ECO on the routed top against extracted wires (Top-level congestion, clock tree and routing, sections Runs 41 to 50 and Runs 51 to 55).
 - The walk step's two forms are proved equal at the handler's ports (`make walk-proof`, in CI): a handler with each form, side by side under the top's packet rule, give the same outputs in every cycle after the reset, register for register, by k-induction with SymbiYosys and yices; a cover run reaches a walk that writes and ends, and a mutant of the serial walk is told apart. The proof reads clock gates as enables and each SRAM as any read data, the same for both handlers while their inputs agree, which it shows, and lets the registers that the reset leaves unset hold the same values in both. The equivalence checker gave no answer there (Walk proof at the handler's ports, in `runs/`), so the open prover stands in for this step. At the walk unit the serial RTL is proved against the restructured RTL (k-induction on z3) and the restructured netlist against its RTL (the equivalence checker), `make walk-equiv`.
-- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), SLVT share of the routed top (`make top-vt-share`), scan shift simulation of the routed top through all 20 chains (`make top-scan-shift`, damaged chains in `make top-scan-shift-fault`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist and the synthesized top's (with the handlers as boxes, both clocks, `make top-equiv`; a damaged netlist differs in `make top-equiv-bad`) are proved equal to the RTL in CI.
+- The project's own checks, each seen to fail on a bad input: four-state reset simulation (`make reset-x`), floorplan checks of both levels (`make handler-check top-check`), placed-design check, scan shift simulation and SLVT share of the routed handler (`make handler-own-checks`), SLVT share of the routed top (`make top-vt-share`), scan shift simulation of the routed top through all 20 chains (`make top-scan-shift`, damaged chains in `make top-scan-shift-fault`), flat timing across the hierarchy (`make flat-timing`, bad inputs in `make flat-timing-bad`) and the summed IR drop of both levels (`make ir-sum`, `make ir-sum-bad`). The placed handler's netlist and the synthesized top's (with the handlers as boxes and both clocks, `make top-equiv`) are proved equal to the RTL in CI; a damaged top netlist differs (`make top-equiv-bad`, in `make signoff`).
 
 Open:
 
