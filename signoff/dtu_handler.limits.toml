@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# outline at RTL freeze: a rectangle sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17800

@@ -84,3 +84,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_host_write_gbps"
 min = 51.2
+
+# outline at RTL freeze: the L's bounding box, notch included
+[[goal]]
+figure = "die_area_um2"
+max = 298600
