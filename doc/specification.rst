@@ -515,32 +515,31 @@ ECO.
 Top outline
 ~~~~~~~~~~~
 
-The first-cut outline follows from the handler size, the channels and the
-strips:
+The outline follows from the handler size, the channels and the strips.
+The handler at RTL freeze is 155.0 x 114.7 um, and the top's layout hooks
+place every column on a 0.432 um step and every row on the 0.27 um row
+pitch, so the sums below are rounded up to those grids:
 
-* width: 4 x 150 + 3 x 10 = 630 um
-* height below the notch: 45 (south strip) + 110 + 10 + 110 (two handler
-  rows) + 30 (north strip) = 305 um
-* full height: 305 + 110 (H7) + 30 (top strip) = 445 um
-* notch: (630 - 160) x (445 - 305) = 470 x 140 um = 65,800 um2, which is
-  23.5% of the 280,350 um2 bounding box, close to the quarter that the host
-  interface block needs
+* width: 4 x 155.0 + 3 x 10 = 650.1 um
+* height below the notch: 45.1 (south strip) + 114.7 + 10 + 114.7 (two
+  handler rows) + 30 (north strip) = 314.6 um
+* full height: 314.6 + 114.7 (H7) + 30 (top strip) = 459.3 um
+* notch: (650.1 - 165.0) x (459.3 - 314.6) = 485.1 x 144.7 um, which is
+  23.5% of the bounding box, close to the quarter that the host interface
+  block needs
 
-=================================== ============ ===========
-Region                              Size (um)    Area (um2)
-=================================== ============ ===========
-bounding box                        630 x 445    280,350
-notch                               470 x 140    65,800
-eight handlers                      150 x 110    132,000
-south strip                         630 x 45     28,350
-hub                                 150 x 140    21,000
-north strip                         470 x 30     14,100
-top strip                           160 x 30     4,800
-channels and the H7 pin strip       10 wide      14,300
-=================================== ============ ===========
+=============================== =============== ===========
+Region                          Size (um)       Area (um2)
+=============================== =============== ===========
+bounding box                    650.1 x 459.3   298,574
+notch                           485.1 x 144.7   70,201
+eight handlers                  155.0 x 114.7   142,202
+strips, hub and channels                        86,171
+=============================== =============== ===========
 
-The top's 17,000 cells (estimate) need about 5,000 um2, so the top is sized
-by wiring, not cells.
+The first cut, from the planned 150 x 110 um handler, was 630 x 445 um
+with a 470 x 140 um notch. The top's 39,332 cells at RTL freeze synthesize
+to 6,795 um2 of cell area, so the top is still sized by wiring, not cells.
 
 Strip wiring
 ~~~~~~~~~~~~
@@ -604,20 +603,41 @@ for the block.
 Sizing
 ------
 
-=========== ================ ============= ================== ==========================
-Level       Cells (estimate) Flops (rough) Macros             Area (first cut)
-=========== ================ ============= ================== ==========================
-handler     24,000           4,500         4 SRAMs, 4,751 um2 16,500 um2
-top         17,000           12,500        8 handlers         280,350 um2 bounding box
-whole       209,000          48,500        32 SRAMs
-=========== ================ ============= ================== ==========================
+The table gives the synthesized netlists at RTL freeze, against which the
+first estimates were made (24,000, 17,000 and 209,000 cells).
 
-``NUM_SLOTS`` is set after the first synthesis to bring the handler nearest
-24,000 cells. Eight slots came nearest, with 20,318 cells (an estimate
-before layout; see the cell count record). The locked cell ceilings are twice the estimates.
+=========== ======== ====== ================== ================================
+Level       Cells    Flops  Macros             Outline
+=========== ======== ====== ================== ================================
+handler     20,460   6,758  4 SRAMs, 4,751 um2 155.0 x 114.7 um, 17,775 um2
+top         39,332   15,768 8 handlers         650.1 x 459.3 um bounding box
+whole       203,012  69,832 32 SRAMs
+=========== ======== ====== ================== ================================
+
+``NUM_SLOTS`` was set after the first synthesis to bring the handler nearest
+24,000 cells. Eight slots came nearest, and the handler stayed 15% under its
+estimate. The top is 2.3 times its estimate, almost all of it in flops
+(15,768 against a rough 12,500), because every unit registers its full
+datapath. The whole design is the top plus eight handlers, 3% under its
+estimate. The locked cell ceilings are twice the first estimates.
+
+============================== ======
+Top unit                       Flops
+============================== ======
+merge stages (four, with skid) 5,050
+ingress                        2,784
+completion                     2,086
+distribution                   1,606
+AHB-Lite slave                 1,494
+host port                      1,281
+fill link                      667
+core registers                 527
+register crossing              271
+reset synchronizer             2
+============================== ======
 
 SLVT cells may make up at most 35% of the cells of each level, which is
-8,400 in a handler and 5,950 at the top at the estimated counts. LVT is not
+7,161 in a handler and 13,766 at the top at the synthesized counts. LVT is not
 restricted. The walk step and the merge paths are expected to take most of
 the SLVT share.
 
