@@ -26,7 +26,16 @@ set north_y0 $::top_north_y
 set north_y1 $::top_notch_y
 set half_channel [expr {$::top_channel / 2.0}]
 set corner_reach 45.0
-set corner_x1 [expr {$::top_notch_x + $corner_reach}]
+
+# Give the host port the strip below its data pins
+# The host port takes 629 bits from the first merge stage on the east and
+# writes 576 of them to the pins on the notch's south edge. With its strip
+# ending 45 um past the corner and the pins reaching 126 um past it, two
+# thirds of the outputs ran east again over the merge stage, and the north
+# strip at x = 200 to 250 um held 473 of the 505 tracks of overflow after
+# the tree. The strip now ends past the last data pin.
+set host_reach 60.0
+set corner_x1 [expr {$::top_notch_x + $host_reach}]
 set column_edges {}
 for {set column 1} {$column < 4} {incr column} {
   set x0 [expr {$column == 1 ? $corner_x1 : [lindex $::top_column_x $column] - $half_channel}]

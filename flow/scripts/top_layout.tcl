@@ -19,7 +19,7 @@ set ::top_host_strip 10.0
 # Host pins along the notch, from a gap beside the inside corner
 set ::top_host_pin_gap 6.0
 set ::top_host_west_length 40.0
-set ::top_host_south_length 120.0
+set ::top_host_south_length 50.0
 
 proc top_snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]

@@ -81,8 +81,9 @@ top_place_edge [top_pin_order $payload] {M4 M6} y 0.2 [expr {$hub_y0 + 1.0}] [ex
 
 # Host writes on the notch's west and south edges, near the inside corner
 # The pins keep clear of the corner itself, whose gcells lose tracks to the
-# notch's obstruction on both sides, and the data pins are spread at twice
-# the density the edge allows, so that their wires come up in every column.
+# notch's obstruction on both sides. The data and byte enable pins stand
+# every third M5 track and every other M7 track over 50 um, right above the
+# host port's strip, so that their wires climb straight from the port.
 set corner_x $::top_notch_x
 set corner_y $::top_notch_y
 set host_west_from [expr {$corner_y + $::top_host_pin_gap}]
