@@ -97,3 +97,75 @@ ir-sum-bad:
 	! $(IR_SUM) $(IR_HANDLER_SIGNOFF) $(IR_BAD_DIR)/no_vss > $(IR_BAD_DIR)/no_vss.log
 	grep '^ir_sum: FAIL VSS of the handler: cannot read' $(IR_BAD_DIR)/no_vss.log
 	@echo "== the summed IR drop failed on both bad inputs, as it must"
+
+# Routed timing as sign-off reads it
+# The router's own extraction reads long wires lighter than sign-off's, so
+# the flow's forecast of sign-off extracts the routed layout with the open
+# extractor in sign-off's setting, the kit's rules and via resistances, and
+# times it one corner a session with the sign-off modes' constraints. The
+# router's own extraction is timed the same way beside it.
+ROUTED_DIR = $(CHECKS_OUT)/routed_timing
+ROUTED_SESSIONS = func_SS func_FF shift_FF
+ROUTED_SCRIPT = $(CHECKS_REPO)/flow/checks/correlate_sta.tcl
+routed_libs_handler = $(call view_libs,$(1))
+routed_libs_top = $(call view_libs,$(1)) $(HANDLER_VIEW_DIR)/dtu_handler_$(if $(filter SS,$(1)),slow,fast).lib
+routed_results_handler = $(HANDLER_RESULTS)
+routed_results_top = $(TOP_RESULTS)
+routed_spef_extracted = $(ROUTED_DIR)/$*/extracted.spef
+routed_spef_router = $(routed_results_$*)/6_final.spef
+
+# One session: $(call routed_session,LEVEL,MODE_CORNER,SPEF,OUT)
+routed_session = CORR_LIBS="$(call routed_libs_$(1),$(lastword $(subst _, ,$(2))))" \
+  CORR_ODB=$(routed_results_$(1))/6_final.odb CORR_SPEF=$(3) CORR_OUT=$(4) \
+  CORR_SDC=$(CHECKS_REPO)/flow/constraints/$(LEVEL_NAME_$(1)).$(firstword $(subst _, ,$(2))).sdc \
+  $(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit -no_splash -no_init $(ROUTED_SCRIPT)
+
+.PHONY: handler-routed-timing top-routed-timing
+handler-routed-timing: $(HANDLER_RESULTS)/6_final.def
+top-routed-timing: $(TOP_RESULTS)/6_final.def
+handler-routed-timing top-routed-timing: %-routed-timing:
+	@echo "== $(LEVEL_NAME_$*): routed timing on sign-off's extraction"
+	rm -rf $(ROUTED_DIR)/$*
+	mkdir -p $(ROUTED_DIR)/$*
+	RC_LEFS="$($(call upper,$*)_LEFS)" RC_DEF=$< RC_SPEF=$(ROUTED_DIR)/$*/extracted.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -exit -no_splash -no_init -threads 1 $(CHECKS_REPO)/flow/scripts/extract_rc.tcl \
+	  > $(ROUTED_DIR)/$*/extract.log 2>&1 || { tail -5 $(ROUTED_DIR)/$*/extract.log; exit 1; }
+	@$(foreach session,$(ROUTED_SESSIONS),$(foreach source,extracted router,\
+	  echo "== $(LEVEL_NAME_$*): $(session) on the $(source) parasitics" && \
+	  $(call routed_session,$*,$(session),$(routed_spef_$(source)),$(ROUTED_DIR)/$*/$(source)_$(session).tsv) \
+	    > $(ROUTED_DIR)/$*/$(source)_$(session).log 2>&1 \
+	    || { tail -5 $(ROUTED_DIR)/$*/$(source)_$(session).log; exit 1; };))
+	@$(foreach session,$(ROUTED_SESSIONS),\
+	  printf '%-10s setup %9s  hold %9s (ns, worst on sign-off'"'"'s extraction)\n' $(session) \
+	    $$(awk '$$1 == "max" { if (w == "" || $$2 < w) w = $$2 } END { print w }' $(ROUTED_DIR)/$*/extracted_$(session).tsv) \
+	    $$(awk '$$1 == "min" { if (w == "" || $$2 < w) w = $$2 } END { print w }' $(ROUTED_DIR)/$*/extracted_$(session).tsv);)
+
+# Flow against sign-off
+# After both sign-off runs, the forecast on sign-off's extraction must read
+# sign-off's 200 worst ends of each session within 10 ps, and the router's
+# own extraction is shown beside it. The bad input takes the router's
+# extraction as the forecast, which reads setup at the top over 20 ps better
+# than sign-off, and must fail.
+CORRELATION = python3 $(CHECKS_REPO)/flow/checks/slack_compare.py
+CORRELATION_ENDS = 200
+CORRELATION_BOUND = 10
+correlation_side_SS = max
+correlation_side_FF = min
+correlation_compare = $(CORRELATION) $(correlation_side_$(lastword $(subst _, ,$(2)))) $(CORRELATION_ENDS) \
+  $(CORRELATION_BOUND) $(BUILD_DIR)/signoff/$(LEVEL_NAME_$(1))/timing/$(subst _,/,$(2))/sta.tsv
+
+.PHONY: correlation correlation-bad
+correlation:
+	@echo "== flow against sign-off on the worst endpoints"
+	@$(foreach level,handler top,$(foreach session,$(ROUTED_SESSIONS),\
+	  echo "== $(LEVEL_NAME_$(level)): $(session)" && \
+	  $(call correlation_compare,$(level),$(session)) forecast=$(ROUTED_DIR)/$(level)/extracted_$(session).tsv \
+	    router=$(ROUTED_DIR)/$(level)/router_$(session).tsv | tail -4 &&)) true
+
+correlation-bad:
+	@echo "== the router's extraction as the forecast, which must fail"
+	! $(call correlation_compare,top,func_SS) router=$(ROUTED_DIR)/top/router_func_SS.tsv \
+	  > $(ROUTED_DIR)/correlation_bad.log
+	grep '^slack_compare: FAIL' $(ROUTED_DIR)/correlation_bad.log
+	@echo "== the comparison failed on the bad input, as it must"
