@@ -2,7 +2,7 @@
 # Walk step: serial form against restructured form at the handler's ports
 #
 # Two handlers, one with each walk, side by side under the top's packet
-# rule, proven equal by k-induction (SymbiYosys, yices). A cover run shows
+# rule, proven equal by k-induction (SymbiYosys, z3). Bounded runs show
 # that the assumptions allow walks that write and end, and a mutant of the
 # serial walk (level 0 and 1 strides swapped) must be told apart.
 set -euo pipefail
@@ -19,7 +19,7 @@ if [[ ! -f rtl/reference/dtu_walk.sv || ! -f rtl/handler/dtu_walk.sv ]]; then
   say "run this from the repository root" >&2
   exit 64
 fi
-for tool in python3 yosys sby yices-smt2; do
+for tool in python3 yosys sby z3; do
   if ! command -v "$tool" > /dev/null; then
     say "$tool is not on PATH" >&2
     exit 5
@@ -75,25 +75,29 @@ yosys -q -l "$work/registers.log" -p "read_slang ${handler_files[*]} rtl/models/
 python3 "$here/gen_miter.py" "$work/registers.json" "$work/miter.sv" | sed 's/^/  /'
 
 # Flatten the miter over a copy of the RTL and tie the registers
-# flatten NAME RTL_DIR
+# flatten NAME RTL_DIR [MITER]
 flatten() {
-  local name=$1 dir=$2
+  local name=$1 dir=$2 miter=${3:-$work/miter.sv}
   mkdir -p "$work/$name"
-  yosys -q -l "$work/$name/flatten.log" -p "read_slang $dir/*.sv $work/miter.sv --top walk_handler_miter; \
+  yosys -q -l "$work/$name/flatten.log" -p "read_slang $dir/*.sv $miter --top walk_handler_miter; \
     prep -top walk_handler_miter -flatten; write_json $work/$name/flat.json" > /dev/null
   python3 "$here/share_regs.py" "$work/$name/flat.json" "$work/$name/miter.json" | sed 's/^/  /'
 }
 
-# Write and run a prover job: NAME MODE DEPTH MODEL
+# Write and run a prover job: NAME MODE DEPTH MODEL ENGINE
+# The mutant's bounded run goes to ABC's bmc3, whose traces z3 replays,
+# because smtbmc with z3 spends ten minutes and more on each cycle past the
+# eighth.
 job() {
-  local name=$1 mode=$2 depth=$3 model=$4 status=0
+  local name=$1 mode=$2 depth=$3 model=$4 engine=$5 status=0
   cat > "$work/$name.sby" << EOT
 [options]
 mode $mode
 depth $depth
+aigsmt z3
 
 [engines]
-smtbmc yices
+$engine
 
 [script]
 read_json miter.json
@@ -119,24 +123,42 @@ if cmp -s rtl/reference/dtu_walk.sv "$work/mutant_rtl/dtu_walk_serial.sv"; then
 fi
 flatten model_mutant "$work/mutant_rtl"
 
-prove_status=0
-job prove prove 1 "$work/model_proof/miter.json" || prove_status=$?
-cover_status=0
-job cover cover 24 "$work/model_proof/miter.json" || cover_status=$?
-mutant_status=0
-job mutant bmc 20 "$work/model_mutant/miter.json" || mutant_status=$?
+# Write a miter for each cover point, its negation asserted
+python3 "$here/reach_points.py" "$work/miter.sv" "$work/miter_reach_" | sed 's/^/  /'
+points=$(ls "$work"/miter_reach_*.sv | wc -l)
+for point in $(seq "$points"); do
+  flatten "model_reach_$point" "$work/rtl" "$work/miter_reach_$point.sv"
+done
 
-covers=$(grep -c "summary:   reached cover statement" "$work/cover.out" || true)
+# Reach the cover points and run the mutant beside the proof
+# Each cover point is reached by a bounded run on ABC's bmc3 that must fail
+# on the point's negation, and z3 replays the trace. The cover run of
+# smtbmc with z3 spent over 50 minutes on its twelfth cycle without an
+# answer.
+for point in $(seq "$points"); do
+  job "reach_$point" bmc 24 "$work/model_reach_$point/miter.json" "abc bmc3" > "$work/reach_$point.summary" 2>&1 &
+done
+mutant_status=0
+job mutant bmc 20 "$work/model_mutant/miter.json" "abc bmc3" > "$work/mutant.summary" 2>&1 &
+prove_status=0
+job prove prove 1 "$work/model_proof/miter.json" "smtbmc z3" || prove_status=$?
+wait
+for point in $(seq "$points"); do
+  cat "$work/reach_$point.summary"
+done
+cat "$work/mutant.summary"
+
+covers=$(grep -l "DONE (FAIL" "$work"/reach_*.out | wc -l)
 mutant_fail=$(grep -c "DONE (FAIL" "$work/mutant.out" || true)
 echo
 say "results, run time $(($(date +%s) - started)) s"
 printf '  %-58s %s\n' "serial against restructured handler, k-induction:" \
   "$([[ $prove_status == 0 ]] && echo pass || echo "not proved ($prove_status)")"
-printf '  %-58s %s\n' "runs that reach a walk, a write, its end and pkt_done:" "$covers of 4 reached"
+printf '  %-58s %s\n' "runs that reach a walk, a write, its end and pkt_done:" "$covers of $points reached"
 printf '  %-58s %s\n' "mutant serial walk (strides swapped), 20 cycles from reset:" \
   "$([[ $mutant_fail == 1 ]] && echo differ || echo "not told apart ($mutant_status)")"
 
-if [[ $prove_status == 0 && $covers == 4 && $mutant_fail == 1 ]]; then
+if [[ $prove_status == 0 && $points == 4 && $covers == 4 && $mutant_fail == 1 ]]; then
   say "PROVED: at the handler's ports, under the top's packet rule, with scan_en and test_mode at 0,"
   say "  the handler with the serial walk and the handler with the restructured walk give the same"
   say "  outputs in every cycle after two reset cycles, register for register, once the registers that"
