@@ -26,7 +26,10 @@ flow_target_final = finish
 
 # Per level: import the netlist and constraints, then run a stage.
 # A new netlist or SDC clears the level's later results, because the flow
-# is told (-o) never to rebuild its own synthesis outputs.
+# is told (-o) never to rebuild its own synthesis outputs. It clears the
+# GDS merge's technology file too, whose LEF paths count from the results
+# folder: kept from a build in another folder, it lost the handler's LEF,
+# and the merge placed the mirrored handlers by an empty outline.
 define flow_level
 $(1)_RESULTS = $(BUILD_DIR)/$(2)/results/asap7/$(2)/base
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,13 +46,13 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $$($(1)_RESULTS)/1_2_yosys.v: $($(1)_NETLIST)
 	@echo "== $(2): importing netlist $$<"
 	mkdir -p $$(@D)
-	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
+	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_* $(BUILD_DIR)/$(2)/objects/asap7/$(2)/base/klayout*
 	cp $$< $$@
 
 $$($(1)_RESULTS)/1_2_yosys.sdc: $($(1)_SDC) $(filter-out %.shift.sdc,$(wildcard $(REPO_DIR)/flow/constraints/$(2).*.sdc))
 	@echo "== $(2): importing constraints $$<"
 	mkdir -p $$(@D)
-	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
+	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_* $(BUILD_DIR)/$(2)/objects/asap7/$(2)/base/klayout*
 	cp $$< $$@
 
 .PHONY: $(foreach stage,$(FLOW_STAGES),$(3)-$(stage))

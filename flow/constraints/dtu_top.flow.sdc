@@ -27,24 +27,3 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # half period on top, so that it is not repaired against a bound that no
 # mode asks.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] [expr {1250 + 625}]
-
-# Tighten the crossing bounds for the layout
-# The paths that cross between clk and hclk are bounded to one core period
-# (1,250 ps), and the longest of them, the register read from the
-# crossing's address to the core's read data, runs through the hub's long
-# wires. Sign-off reads such wire-heavy paths slower than the layout's own
-# extraction: 40 ps on that path in run 47, which missed sign-off by 12 ps
-# with 27 ps to spare in the flow. The layout therefore aims at 60 ps less,
-# 5% of the bound. Sign-off keeps the bound of the functional constraints.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] [expr {1250 - 60}]
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] [expr {1250 - 60}]
-
-# Read wires slower in the layout
-# Sign-off's extraction reads long wires slower than the layout's: by 20 to
-# 30 ps on the column branches that climb to H6 (run 50 missed setup there
-# by 12.7 ps at sign-off, with 15 ps to spare in the flow), and it puts
-# gated clock branches farther apart at the fast corner (run 46). The layout
-# takes the late net delay 15% up instead of the functional 5%, which bears
-# on the long data wires and on the capture side of hold checks alike. The
-# early derate and the cells' derates stay as they are.
-set_timing_derate -late 1.15 -net_delay

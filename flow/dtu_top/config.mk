@@ -82,8 +82,10 @@ export HOLD_SLACK_MARGIN = 18
 
 # Routing
 # Global routing may end with overflow, so that detailed routing still
-# gets its try and the reports are written.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# gets its try and the reports are written. Up to 60 rounds clear the last
+# few tracks: in run 57 the overflow still fell by one track every other
+# round when the 30th ended at 7.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Repair after global routing is left out. Reading the routes' detours as
 # long wires, it put 50,000 buffers into the strips, and the overflow grew
 # from 23,000 to 167,000 tracks. Timing is repaired after the tree.
@@ -102,32 +104,36 @@ export DETAILED_ROUTE_END_ITERATION = 10
 
 # Timing ECO
 # Setup, hold and limits are repaired once more on the routed top, against
-# extracted wires, before the fillers go in (top_eco.tcl). Sign-off's own
-# extraction reads the long wires slower than the flow's, and the clock's
-# gated branches farther apart at the fast corner:
-# - Setup aims 10 ps above zero. With 10 ps, sign-off of run 50 missed by
-#   up to 12.7 ps on the distribution's wires to H6, and with 25 ps the
-#   repair's rounds fell short of the margin and were undone (run 51). The
-#   layout's constraints instead read late net delays 15% up, and tighten
-#   the crossings, whose longest path runs through the hub's long wires
-#   (run 47 missed there by 12 ps at sign-off, with 25 ps of margin here
-#   and 27 ps to spare in the flow).
-# - Hold aims 30 ps above the constraints' uncertainty. With 10 ps, sign-off
-#   of run 46 found 24 shift paths between gated branches short by up to
-#   9 ps at the fast corner, which the flow read at 10 ps or more.
+# the router's extraction, before the fillers go in (top_eco.tcl). The
+# margins come from the comparison of the flow's timing with sign-off's on
+# the signed-off layout of run 55 (Flow against sign-off, in the
+# constraints document). The router reads long wires lighter than sign-off's
+# extraction does:
+# - Setup aims 25 ps above zero. On sign-off's 200 worst setup ends the
+#   router's extraction read up to 23.8 ps more slack than sign-off, on the
+#   distribution's branches to H6 and the register reads. This margin takes
+#   the place of the 15% late net derate and the 60 ps tighter crossing
+#   bounds that runs 46 to 55 used.
+# - Hold aims 30 ps above the constraints' uncertainty. The router reads
+#   the clock tree's wires lighter too, and the top's registers are clocked
+#   about 280 ps after the handler pins that feed many of them, so their
+#   hold reads better in the flow than at sign-off by a share of that
+#   depth. Repaired to 10 ps (run 57) and to 20 ps (run 59), the merge
+#   stages' skid and output registers read 9 to 13 ps and 19 to 25 ps
+#   better in the flow than on sign-off's extraction, where they kept
+#   1.1 ps.
 # - The repair of limits keeps 20% of the slew limit free, as the placement
-#   stage's does: sign-off read the far end of a column branch 17% slower
-#   than the flow (run 46, u_handler5/pkt_data[130]: 0.347 against
-#   0.296 ns).
-# - Kept wires that reach a load at over 200 ps on the flow's extraction are
-#   freed for the repair, and a column branch that reaches a handler's pin
-#   at over 200 ps gets a buffer of its own right below that pin: the
-#   handlers' pins allow 0.26 to 0.32 ns, and sign-off read such far ends
-#   up to 24% slower than the flow (run 52).
+#   stage's does. On the 200 slowest handler pins the router read the slew
+#   at 0.66 to 1.0 times sign-off's, 0.74 in the median.
+# - Kept wires that reach a load at over 200 ps on the router's extraction
+#   are freed for the repair, and a column branch that reaches a handler's
+#   pin at over 200 ps gets a buffer of its own right below that pin: the
+#   handlers' pins allow 0.26 to 0.32 ns, and sign-off read such far ends up
+#   to 24% slower than the router (run 52).
 export PRE_FILLCELL_TCL = $(SCRIPT_DIR)/top_eco.tcl
 export ECO_FREE_SLEW = 200
 export ECO_LEAD_SLEW = 200
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 30
 export ECO_SLEW_MARGIN = 20
 export ECO_ROUNDS = 3

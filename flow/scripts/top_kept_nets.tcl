@@ -36,3 +36,12 @@ foreach net [$block getNets] {
   dict set ::kept_net_lengths $name [format %.1f [expr {1.1 * $half_perimeter + 10.0}]]
 }
 source $::env(NET_LENGTH_TCL)
+
+# Keep the crossings' outer wires off M2
+# The wires from the crossing buffers below H0 to their loads run east
+# through the AHB-Lite slave, whose cells need M2 for their own wiring. In
+# run 58 the last track of overflow after the tree was on M2 there, where
+# two of these wires and an H0 lead met the slave's nets.
+set crossing_outs [get_nets -quiet hub_crossing_*_out]
+set_net_routing -layers M3-M7 $crossing_outs
+puts "Kept nets: [llength $crossing_outs] crossing wires routed on M3 to M7"
