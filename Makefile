@@ -146,6 +146,8 @@ TOP_NETLIST := $(TOP_SYNTH)/dtu_top.v
 TOP_SDC := $(TOP_SDC_FUNC)
 include flow/flow.mk
 include flow/checks/checks.mk
+include eco/eco.mk
+include eco/bench.mk
 
 # Walk step: serial form against the restructured one, at the walk unit
 .PHONY: walk-equiv
@@ -231,7 +233,8 @@ ci-function:
 	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-top
 
 ci: ci-function walk-proof handler-place handler-placed-check handler-placed-check-bad handler-equiv \
-  top-equiv early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault
+  top-equiv early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault \
+  eco-bench eco-bench-base eco-walk-proof
 	@echo "== CI passed"
 
 # Scan shift of the routed handler, and its trials on damaged chains
