@@ -109,7 +109,7 @@ signoff-top: signoff-handler top-final
 	$(SIGNOFF) signoff/dtu_top.toml
 
 signoff: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
-  top-equiv top-equiv-bad walk-proof
+  top-equiv top-equiv-bad walk-proof handler-routed-timing top-routed-timing correlation correlation-bad
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload

@@ -304,9 +304,7 @@ File                     Change                               Read by
 ``dtu_handler.flow.sdc`` ``scan_en`` and ``test_mode`` free   layout flow
 ``dtu_handler.walk.sdc`` walk step bounded to 1130 ps         synthesis, layout flow
 ``dtu_top.flow.sdc``     ``scan_en`` and ``test_mode`` free;  top's layout flow
-                         ``rst_n`` to outputs 1875 ps;
-                         crossings 1190 ps; late net
-                         derate 1.15
+                         ``rst_n`` to outputs 1875 ps
 ======================== ==================================== =====================
 
 The case analysis on ``scan_en`` and ``test_mode`` is removed so that the
@@ -339,15 +337,82 @@ of it. That file sources the functional file and frees the two test ports
 in the same way, so that hold is repaired on the shift paths of the top's
 chains 16 to 19 too. With ``test_mode`` free, ``rst_n`` reaches the four
 handshake outputs through the reset synchronizers' bypass, and that way
-gets 1875 ps (see Resets and crossings). The crossing bounds between
-``clk`` and ``hclk`` are 60 ps tighter there (1190 ps): their longest path,
-the register read from the crossing's address to the core's read data,
-runs through the hub's long wires, which sign-off's extraction reads
-slower than the flow's (40 ps on that path in top run 47). For the same
-reason the layout reads late net delays 15% up instead of 5%: sign-off of
-top run 50 missed setup by 12.7 ps on the column branches that climb to H6,
-which the flow read with 15 ps to spare, and sign-off of run 46 put the
-completion counters' gated clock branches 32 ps farther apart at the fast
-corner than the flow, so that the late derate on the capture side serves
-hold too. It changes no limit of the functional or shift file, which
-sign-off reads.
+gets 1875 ps (see Resets and crossings). It changes no limit of the
+functional or shift file, which sign-off reads. The margins that make up
+for the router's own extraction are set in the flow's ECO stage, from the
+comparison below.
+
+Flow against sign-off
+---------------------
+
+Sign-off extracts the routed layout with the kit's rules and via
+resistances and times each mode and corner in a session of its own. The
+router's own extraction differs from it. On the top of run 55 the two
+agreed on the total resistance within 1.1% (the router reads every via as
+a short), but the router read the capacitance of long nets (over 30 fF)
+about 6% lower and that of short nets about 13% higher, net by net, and
+the slew at the 200 slowest handler pins 0.66 to 1.0 times sign-off's.
+No single factor on the router's wires removes both errors, and the
+router offers none. The flow's forecast of sign-off therefore extracts the
+routed layout with the open extractor in sign-off's setting
+(``flow/scripts/extract_rc.tcl``, which gives the cuts the platform's via
+resistances) and times it as sign-off does, with the functional and shift
+constraints, one corner a session (``make handler-routed-timing
+top-routed-timing``). That extraction reproduces sign-off's SPEF of both
+levels to the last digit of their totals. ``make correlation`` compares
+the forecast with sign-off on sign-off's 200 worst ends of each session
+and fails if the forecast reads any of them more than 10 ps better, or the
+worst of them more than 10 ps away, than sign-off. ``make correlation-bad``
+takes the router's extraction as the forecast, which must fail.
+
+The tables give the flow's slack minus sign-off's, in ps, on sign-off's
+200 worst setup ends at SS and hold ends at FF (functional mode; the shift
+mode's hold ends gave the same figures). "Before" is what the flow read
+until now: at the top the router's extraction under the layout's own
+constraints with both corners in one session, the 15% late net derate and
+the tighter crossings included, and at the handler the router's
+extraction under the functional constraints. "After" is the forecast.
+
+============================ ============ ============ ============ ============
+Handler, run 21              Setup before Setup after  Hold before  Hold after
+============================ ============ ============ ============ ============
+worst slack, flow            +40.2        +46.2        +12.0        +11.4
+worst slack, sign-off        +46.4        +46.4        +11.3        +11.3
+mean error                   -10.5        -1.0         +0.3         +0.0
+most optimistic error        -2.1         +0.1         +2.0         +0.1
+most pessimistic error       -31.7        -26.8        -1.0         -0.1
+============================ ============ ============ ============ ============
+
+============================ ============ ============ ============ ============
+Top                          Setup before Setup after  Hold before  Hold after
+                             (run 55)     (run 60)     (run 55)     (run 60)
+============================ ============ ============ ============ ============
+worst slack, flow            +5.3         +15.1        +20.7        +6.1
+worst slack, sign-off        +22.3        +15.2        +19.8        +6.1
+mean error                   -22.3        -0.3         +0.7         -0.2
+most optimistic error        +2.7         +1.9         +1.8         +0.1
+most pessimistic error       -57.6        -12.5        +0.3         -1.2
+============================ ============ ============ ============ ============
+
+The forecast's worst residual error is 26.8 ps at one handler end
+(``u_walk.row_addr[43]``, 216 ps of slack) and 12.5 ps at the top, both on
+the pessimistic side, and at most +1.9 ps on the optimistic side. With
+sign-off's own SPEF read into the flow's timer the same ends differ by the
+same amounts, so what is left is the two timers' difference, not the
+wires'. Its cause was not traced. On the worst end of each session the
+forecast is within 0.2 ps of sign-off.
+
+The router's extraction alone, under the functional constraints, read the
+top's worst setup ends up to 23.8 ps better than sign-off on run 55 and up
+to 47.7 ps better on run 60, on the column branches that climb over H3 to
+H6 and on the register reads, and the merge stages' hold ends up to 24 ps
+better, because the top's registers are clocked some 280 ps after the
+handler pins that feed them and the router reads every stage of the
+deeper branch a little faster. The top's ECO stage still repairs against
+the router's extraction, with the margins that the flow settings give
+(25 ps of setup in place of the late net derate and the crossings' 60 ps,
+30 ps of hold, a fifth of the slew limit kept free, lead buffers below
+the slowest branches). The margins do not bound the router's error on
+every end, so a layout is judged by the forecast, not by the ECO's own
+report: on run 60 the ECO reported +30.1 ps of setup and +7.8 ps of
+hold, and the forecast and sign-off +15.1 and +6.1 ps.

@@ -44,3 +44,8 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 53,dtu_top,39332,run 52 freeing wires over 150 ps and keeping 30% of the slew limit (dropped),final,,,19.8,505,0,,,,
 54,dtu_top,39332,run 52 with a BUFx8 lead below each handler pin that a column branch reaches at over 200 ps,final,5.3,0,20.8,505,0,,,,
 55,dtu_top,39332,run 54 with the led branches driven by BUFx24,final,5.3,0,20.8,505,0,,,22.3,19.8
+56,dtu_top,39332,host data pins within 50 um of the inside corner; host strip to 60 um past it,final,17.8,0,10.8,3,0,,,9.3,10.2
+57,dtu_top,39332,run 56 with ECO margins of 25 ps setup and 10 ps hold in place of the late net derate and tighter crossings,final,41.7,0,10.1,7,0,,,,
+58,dtu_top,39332,global route of run 57's tree with up to 60 rounds (trial),grt,,,,1,,,,,
+59,dtu_top,39332,run 57 with 60 global-route rounds; crossings' outer wires off M2; ECO hold 20 ps,final,,0,17.5,0,0,,,,
+60,dtu_top,39332,run 59's route with ECO hold 30 ps,final,21.9,0,7.8,0,0,,,15.2,6.1

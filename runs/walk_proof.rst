@@ -34,7 +34,7 @@ The open prover stands in
 -------------------------
 
 ``make walk-proof`` (``tests/walk_proof/run.sh``) builds a miter of the two
-handlers from the RTL and proves it with SymbiYosys and yices:
+handlers from the RTL and proves it with SymbiYosys and z3:
 
 * Both handlers take the same inputs under the top's packet rule (a first
   beat only once the previous packet is done), with ``scan_en`` and
@@ -56,24 +56,49 @@ handlers from the RTL and proves it with SymbiYosys and yices:
   restructured walk's flags, block size and row span equal to what the
   serial form derives from its indices.
 
-Run at commit ``c448290``, 109 s on one core::
+The proof runs on smtbmc with z3. Each of the four cover points (a walk
+runs, a write that ends the walk, ``req_valid``, ``pkt_done``) is reached
+by a bounded run on ABC's bmc3 that must fail on the point's negation, and
+z3 replays each trace; the mutant runs the same way. Run at commit
+``baffab6``, 437 s in all, the bounded runs side by side beside the proof::
 
     share_regs: 432 registers of u_b tied to u_a and checked, 4 SRAM read registers tied, 7 registers without a namesake
     walk_proof: prover job prove (prove, depth 1)
-      engine_0 (smtbmc yices) returned pass for basecase
-      engine_0 (smtbmc yices) returned pass for induction
+      engine_0 (smtbmc z3) returned pass for basecase
+      engine_0 (smtbmc z3) returned pass for induction
       successful proof by k-induction.
-    walk_proof: prover job cover (cover, depth 24)
-      reached cover statement ... step 8      (a walk runs)
-      reached cover statement ... step 9      (a write that ends the walk)
-      reached cover statement ... step 9      (req_valid)
-      reached cover statement ... step 12     (pkt_done)
+    walk_proof: prover job reach_1 (bmc, depth 24)
+      engine_0 (abc bmc3) returned FAIL
+        failed assertion ... miter_reach_1.sv:248.7-248.23 step 9     (a walk runs)
+    walk_proof: prover job reach_2 (bmc, depth 24)
+        failed assertion ... miter_reach_2.sv:249.7-249.56 step 9     (a write that ends the walk)
+    walk_proof: prover job reach_3 (bmc, depth 24)
+        failed assertion ... miter_reach_3.sv:250.7-250.31 step 12    (req_valid)
+    walk_proof: prover job reach_4 (bmc, depth 24)
+        failed assertion ... miter_reach_4.sv:251.7-251.30 step 8     (pkt_done)
     walk_proof: prover job mutant (bmc, depth 20)
-      engine_0 (smtbmc yices) returned FAIL
+      engine_0 (abc bmc3) returned FAIL
         failed assertion walk_handler_miter._witness_.assert_share_427_assert at  step 10
       serial against restructured handler, k-induction:          pass
       runs that reach a walk, a write, its end and pkt_done:     4 of 4 reached
       mutant serial walk (strides swapped), 20 cycles from reset: differ
+
+=========================== ======================= ===================
+Job                         Engine                  Run time
+=========================== ======================= ===================
+proof, 1-induction          smtbmc, z3              35 s
+cover points, one run each  ABC bmc3, z3 replays    201 to 387 s
+mutant, 20 cycles           ABC bmc3, z3 replays    260 s
+=========================== ======================= ===================
+
+The installed yices can pass a false property on wide sums, and the walk's
+48-bit sums are such, so yices no longer decides any part of the proof.
+The same proof on yices, with its cover run, took 109 s at commit
+``c448290``; that figure stands only beside the z3 result. The cover run of
+smtbmc on z3 reached its first three points by the ninth cycle and then
+spent over 50 minutes on the twelfth without an answer, and was stopped,
+which is why the cover points go to bounded runs. The pkt_done point comes
+at cycle 8 in ABC's shortest trace, a packet that ends without a walk.
 
 Before this relation held, the induction failed on each missing part in turn,
 each time with a trace from a state that no run reaches: the SRAM read data
