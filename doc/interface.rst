@@ -205,7 +205,8 @@ address of the write's first byte. Byte ``b`` (host address ``hw_addr + b``)
 is on lane ``(hw_addr + b) mod 64`` of ``hw_data``, and ``hw_be`` has the
 bits of those lanes set. Lanes that are not enabled carry undefined data.
 A write of a zero-length block has every ``hw_be`` bit low, and ``hw_addr``
-is the block's start address.
+is the block's start address. The ECO revision never makes such a write
+(see Packet walk).
 
 Within a packet, writes leave in ascending packed order. Writes of different
 packets can interleave in any order, also when two handlers write one host
@@ -362,6 +363,15 @@ For a packet with slot ``s``, offset ``T`` and length ``L`` the handler:
    writes nothing and logs code 4.
 
 Writes carry the packet's message ID to the completion counters.
+
+The ECO revision, for the host interface that rejects zero-byte writes,
+changes steps 3 to 5 only for a zero-length block. The step that leaves the
+block before a zero-length row or plane tail passes the tail with it, in
+the same cycle, and in the last row of the last plane that step ends the
+datatype. Step 5 then writes nothing, and no write has every ``hw_be`` bit
+low. A walk that starts from an entry whose current block is a zero-length
+tail passes it in its first seek step. Completions and byte counts are the
+same in both revisions, because a zero-length write adds no bytes.
 
 Latency
 -------

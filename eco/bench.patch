@@ -10,6 +10,17 @@ index 911ee87..016b151 100644
        "+test=credits_fills",
        "+test=errors",
        "+test=ahb",
+diff --git a/designs/dtu_handler.json b/designs/dtu_handler.json
+--- a/designs/dtu_handler.json
++++ b/designs/dtu_handler.json
+@@ -32,6 +32,7 @@
+       "+test=random +seed=2",
+       "+test=ckpt_skip",
+       "+test=zero_len",
++      "+test=zero_skip",
+       "+test=credits_fills",
+       "+test=errors",
+       "+test=ahb",
 diff --git a/tb/README.rst b/tb/README.rst
 index bf0f256..9eb7658 100644
 --- a/tb/README.rst
