@@ -27,3 +27,7 @@ export ROUTED_REPAIR_TCL ?= $(ROUTER_HOOK_DIR)/routed_repair.tcl
 # Greatest lengths of the top's kept nets
 # The top's routing hooks call this with the lengths that they derive.
 export NET_LENGTH_TCL ?= $(ROUTER_HOOK_DIR)/net_lengths.tcl
+
+# Netlist update of a routed database
+# The handler's ECO stage calls this hook with the patched netlist.
+export NETLIST_UPDATE_TCL ?= $(ROUTER_HOOK_DIR)/netlist_update.tcl
