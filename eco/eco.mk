@@ -25,3 +25,33 @@ eco-walk-proof: eco-tree
 eco-synth-handler: eco-tree
 	@echo "== ECO dtu_handler: synthesis"
 	$(MAKE) -C $(ECO_TREE_DIR) synth-handler BUILD_DIR=$(ECO_DIR)/build
+
+# ECO on the routed handler
+# The synthesized ECO netlist takes the base's scan chains, the routed base
+# takes on that netlist with every other cell locked, and the changed nets
+# are routed again. The count of changed cells must stay within 300.
+ECO_DB_DIR = $(ECO_DIR)/dtu_handler
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_COUNT = python3 flow/checks/eco_count.py
+
+.PHONY: eco-handler eco-count-bad
+eco-handler: eco-synth-handler
+	@echo "== ECO dtu_handler: the routed base takes on the ECO netlist"
+	mkdir -p $(ECO_DB_DIR)
+	python3 flow/scripts/eco_scan_netlist.py $(HANDLER_RESULTS)/6_final.v \
+	  $(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v $(ECO_DB_DIR)/dtu_handler_scan.v
+	ECO_LIBS="$(call view_libs,SS)" ECO_BASE_ODB=$(HANDLER_RESULTS)/6_final.odb \
+	  ECO_NETLIST=$(ECO_DB_DIR)/dtu_handler_scan.v ECO_OUT_DIR=$(ECO_DB_DIR) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	  DETAILED_ROUTE_END_ITERATION=10 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6 \
+	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(OPENROAD_EXE) -threads $(PNR_THREADS) -exit -no_splash -no_init flow/scripts/handler_eco.tcl \
+	  > $(ECO_DB_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DB_DIR)/eco.log; exit 1; }
+	grep '^ECO:' $(ECO_DB_DIR)/eco.log
+	$(ECO_COUNT) $(HANDLER_RESULTS)/6_final.def $(ECO_DB_DIR)/6_final.def --list $(ECO_DB_DIR)/changes.tsv
+
+# The placed base against the routed base moves nearly every cell
+eco-count-bad: $(HANDLER_RESULTS)/3_place.def
+	@echo "== ECO cell count on a bad input, which must fail"
+	! $(ECO_COUNT) $(HANDLER_RESULTS)/3_place.def $(HANDLER_RESULTS)/6_final.def > $(ECO_DIR)/count_bad.log
+	grep '^eco_count: FAIL' $(ECO_DIR)/count_bad.log
+	@echo "== the count failed on the bad input, as it must"
