@@ -129,3 +129,21 @@ mutants caught, all and control  26/30,       28/30,     27/30,
 
 The surviving mutants of this draw are listed in the testbench's notes.
 The DRC deck ran on 39 of the die's 192 windows, as in the runs before.
+
+Signed off again with the outline goal
+--------------------------------------
+
+With the locked limits' goal on the die area (at most 17,800 um2), the
+layout of run 21 was signed off again from the same database, first in a
+run that wrote its figures to ``runs/signoff.csv`` and then with the
+release bars, which compare every figure with that record::
+
+    SIGNOFF PASS dtu_handler: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dtu_handler: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+The figures are those of run 21 (die 17,775 um2, setup +46.4 ps, hold
++11.3 ps, 22.06 mW), and the record did not change.
