@@ -21,7 +21,7 @@ endif
 define eco_bench_copy
 	rm -rf $(2)
 	mkdir -p $(2)
-	cp -R $(1)/rtl $(1)/tb $(1)/design.json $(2)/
+	cp -R $(1)/rtl $(1)/tb $(1)/design.json $(1)/designs $(2)/
 	@if patch -d $(2) -p1 -f -R --dry-run --silent < $(ECO_BENCH_PATCH) > /dev/null 2>&1; then \
 	  echo "$(1) already holds the ECO bench"; \
 	else \

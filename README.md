@@ -21,8 +21,9 @@ ends without overflow. The sign-off command gave SIGNOFF PASS on the
 handler partition `dtu_handler` (layout of run 21, 28 checks passed in the
 run that recorded its figures, 29 in the release run) and on the top level
 `dtu_top` with the eight handler instances (layout of run 60, TOPCHECKS).
-Both runs are from commit `RELCOMMIT` and are recorded in Handler sign-off
-and Top-level closure, in `runs/`. RTL freeze is declared at commit
+The top's layout was built by the flow of commit `aec29c5`, and both
+levels' runs were recorded at commit `caed8e4` (Handler sign-off and
+Top-level closure, in `runs/`). RTL freeze is declared at commit
 `70eec4d`, the RTL of both signed-off layouts: from there on an RTL change
 needs a reason from a report, a review or a failing test. The handler's
 layout is the one of run 21 unchanged. The top's layout changed from run 55
@@ -40,29 +41,29 @@ the constraints document).
 |---|---|---|---|
 | Setup at SS, 1.25 ns, OCV | slack >= 0 | +46.4 ps | +15.2 ps |
 | Hold at FF | slack >= 0 | +11.3 ps | +6.1 ps |
-| Scan shift at 10 ns, setup at SS | slack >= 0 | +4.49 ns | TOPSHIFT |
-| Port skew | <= 62.5 ps | 25.0 ps | TOPSKEW |
-| Clock slew at typical | <= 60 ps | 33.3 ps | TOPSLEW |
+| Scan shift at 10 ns, setup at SS | slack >= 0 | +4.49 ns | +16.2 ps |
+| Port skew | <= 62.5 ps | 25.0 ps | 35.9 ps |
+| Clock slew at typical | <= 60 ps | 33.3 ps | 36.3 ps |
 | Walk step slack after placement | >= 100 ps | +193.5 ps (run 19) | |
 | Host write throughput | >= 51.2 GB/s | 51.20 GB/s | 51.20 GB/s |
 | First write after last beat | <= 15 + n cycles | 11 + n worst (`test=ckpt_skip`) | |
-| Static IR drop | 1% handler, 2% top | 0.30% | TOPIR |
-| IR drop of top and handler added | <= 3% per rail | | VDD 1.33%, VSS 1.20% (`make ir-sum`) |
+| Static IR drop | 1% handler, 2% top | 0.30% | 1.95% |
+| IR drop of top and handler added | <= 3% per rail | | VDD 2.24%, VSS 2.18% (`make ir-sum`) |
 | Flat timing, both modes, three corners | met | | setup +6.0 ps, hold +0.5 ps (`make flat-timing`) |
 | SLVT share of the routed cells | <= 35% | 0.91% | 4.28% (`make handler-vt-share top-vt-share`) |
 | Synthesized cells | 20,460 / 39,332 / 203,012 planned at freeze | 20,460 | 39,332 (total 203,012) |
-| Placed cells (taps and fill left out) | | 28,997 | TOPCELLS |
+| Placed cells (taps and fill left out) | | 28,997 | 85,493 |
 | Die | 17,800 / 298,600 um2 | 155.0 x 114.7 um, 17,775 um2, 52% utilization at the start | L in a 650.1 x 459.3 um box (298,574 um2), notch 485.1 x 144.7 um (23.5%) |
-| Global routing overflow after the tree | | 0 | 0 (505 tracks in run 55) |
-| Power on the workload | | 22.1 mW | TOPPOWER with the eight handlers |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 19 | TOPMUT |
+| Global routing overflow after the tree | | 9 tracks, detailed routing clean | 0 (505 tracks in run 55) |
+| Power on the workload | | 22.1 mW | 207.8 mW with the eight handlers |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 19 | 27, 19 |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 | Scan shift through every chain | every bit | 2 chains of 3,378 flops, 0 mismatches | 20 chains, 94,880 bits, 0 mismatches (`make top-scan-shift`) |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
 
-Handler figures are from its sign-off report of commit `RELCOMMIT`, the
+Handler figures are from its sign-off report of commit `caed8e4`, the
 same layout and figures as run 21. Top figures are from the sign-off run
-of run 60 at commit `RELCOMMIT`, except where the row names another
+of run 60 at commit `caed8e4`, except where the row names another
 source; the flat timing, summed IR drop, scan shift and SLVT rows were run
 on those layouts. Bench figures come from the testbench through the
 sign-off command's `bench` check.
@@ -87,7 +88,7 @@ Open:
 - Sign-off's own comparison of the top's synthesized netlist with its RTL rests on random simulation for 6 of 54,435 compare points (`u_host_port.write_bytes`). The project's check proves those points too (`make top-equiv`), and sign-off proves the routed netlist equal to the synthesized one at every point, but sign-off's note stands.
 - Four mutants survive, with the reason the testbench's notes give.
 - Sign-off's DRC ran on a sample of windows, as it draws them. Markers in the rules that stock blocks break too are not judged.
-- The ECO revision is built on the routed handler but not yet signed off (Handler ECO: zero-length skip, in `runs/`). `make eco-handler` carries the base's scan chains into the synthesized ECO netlist, has the routed base take it on with every other cell locked and routes the changed nets: 101 cells changed (limit 300), no clock buffer added, the routed netlist proved equal to the patched RTL (`make eco-handler-equiv`), setup +46.3 ps and hold +10.9 ps on sign-off's extraction, the walk's registers at +105.8 ps (+135.5 in the base). Its GDS and views, the top with them, the ECO sign-off configurations and runs, the scan shift with the lengthened chain, the hand-off views and the release are open.
+- The ECO revision is built on the routed handler but not yet signed off (Handler ECO: zero-length skip, in `runs/`). `make eco-handler` carries the base's scan chains into the synthesized ECO netlist, has the routed base take it on with every other cell locked and routes the changed nets: 101 cells changed (limit 300), no clock buffer added, the routed netlist proved equal to the patched RTL (`make eco-handler-equiv`; its damaged-netlist trial, `make eco-handler-equiv-bad`, still ends without an answer from the checker and is a listed miss), setup +46.3 ps and hold +10.9 ps on sign-off's extraction, the walk's registers at +105.8 ps (+135.5 in the base). Its GDS and views, the top with them, the ECO sign-off configurations and runs, the scan shift with the lengthened chain, the hand-off views and the release are open.
 
 ## Documents
 
