@@ -98,14 +98,14 @@ to fail.
 Timing on sign-off's extraction (the open extractor in sign-off's setting,
 functional constraints, one corner a session):
 
-=============================== ============ ============
-Figure                          Base         ECO
-=============================== ============ ============
-setup at SS, worst end          +46.3 ps     +46.3 ps
-hold at FF, worst end           +11.4 ps     +10.9 ps
-walk registers at SS, worst     +135.5 ps    +105.8 ps
-                                (block_bytes) (before_zero)
-=============================== ============ ============
+=============================== ============== ==============
+Figure                          Base           ECO
+=============================== ============== ==============
+setup at SS, worst end          +46.3 ps       +46.3 ps
+hold at FF, worst end           +11.4 ps       +10.9 ps
+walk registers at SS, worst     +135.5 ps      +105.8 ps
+                                (block_bytes)  (before_zero)
+=============================== ============== ==============
 
 Not done yet: the ECO handler's GDS and per-corner views, the top with
 those views in its frozen routed database, the ECO sign-off configurations

@@ -115,3 +115,63 @@ u_handler7 not at their place). The GDS merge's technology file had been
 kept from a build in another folder, and its relative LEF path no longer
 found the handler. A new import now clears that file. The GDS was merged
 again, with the same DEF, and run 60 signed off on it.
+
+Sign-off of run 60
+------------------
+
+The whole sign-off command ran on run 60 and wrote its figures to
+``runs/signoff.csv`` (1 h 25 min on eight cores, most of it in DRC)::
+
+    PASS  slack        48 of 48 items passed, 579 s
+    PASS  lvs          7 of 7 items passed, 903 s
+    PASS  ir           2 of 2 items passed, 1558 s
+    PASS  drc          3 of 3 items passed, 5098 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS dtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ============ ========== ==========
+Figure                           Limit        Run 55     Run 60
+================================ ============ ========== ==========
+setup slack, func, SS            >= 0         +22.3 ps   +15.2 ps
+hold slack, func, FF             >= 0         +19.8 ps   +6.1 ps
+setup slack, shift, SS           >= 0         +67.9 ps   +16.2 ps
+port skew                        <= 62.5 ps   28.5 ps    35.9 ps
+clock slew at typical            <= 60 ps     31.2 ps    36.3 ps
+static IR drop                   <= 2%        1.95%      1.95%
+power on the workload            none         208.4 mW   207.8 mW
+die area (goal)                  <= 298,600   298,574    298,574
+placed cells                     none         89,731     85,493
+mutants caught, all and control  26/30, 14/20 27, 19     27, 19
+================================ ============ ========== ==========
+
+An earlier run of the same layout, started while the handler's own run
+was emptying its folder, failed ``levels`` (no handler run had judged the
+GDS) and so counted the top's power without the handlers (31.3 mW); its
+record was taken back and the run repeated alone. A release run started
+beside it was stopped by the machine's memory limit (18 GB in one of its
+processes, with the other run's peak on top), and was started again once
+the record existed.
+
+The project's own checks on run 60 and the handler of run 21:
+
+================================= ================================================
+Check                             Result
+================================= ================================================
+``make flat-timing``              6 sessions met; setup +6.0 ps at SS
+                                  (``u_reset_sync.stage2`` to ``ck_credit``), hold
+                                  +0.5 ps at FF (``pl_hdr[47]`` to the ingress)
+``make ir-sum``                   VDD 13.6 + 2.0 mV = 2.24%, VSS 13.1 + 2.1 mV =
+                                  2.18% (limit 3%)
+``make top-scan-shift``           20 chains, 94,880 bits, 0 mismatches; each
+                                  damaged chain caught
+``make top-vt-share``             SLVT 4.28% of the top's routed cells
+``make handler-own-checks``       scan shift of both chains, SLVT 0.91%, both
+                                  bad inputs fail
+``make correlation``              every session within 10 ps; the router's
+                                  extraction fails, as it must
+================================= ================================================
+
+The flat timing is tighter than the top alone reads (+15.2 and +6.1 ps).
+Flat, the handlers are timed by their own netlists and SPEF rather than by
+their views; which part of the difference that explains was not traced.
