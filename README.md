@@ -125,6 +125,7 @@ SIGNOFF PASS counts as signed off.
 | `make flat-timing`, `make ir-sum` | flat timing of the top with its eight handlers in every mode and corner, and the two levels' IR drop added per rail, after both sign-off runs |
 | `make handler-routed-timing top-routed-timing`, `make correlation` | the forecast of sign-off's timing from the routed layouts, and its comparison with both sign-off runs |
 | `make eco-tree`, `make eco-bench`, `make eco-walk-proof` | the ECO revision's tree, bench and walk proof |
+| `make eco-handler`, `make eco-handler-equiv`, `make eco-count-bad` | the ECO on the routed handler with its count of changed cells, the routed ECO netlist against the patched RTL, and the count on a bad input |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks; run as one command on a clean clone, see Status |
 
 A layout takes minutes (the top about ten on eight threads); the top's
