@@ -150,8 +150,16 @@ was emptying its folder, failed ``levels`` (no handler run had judged the
 GDS) and so counted the top's power without the handlers (31.3 mW); its
 record was taken back and the run repeated alone. A release run started
 beside it was stopped by the machine's memory limit (18 GB in one of its
-processes, with the other run's peak on top), and was started again once
-the record existed.
+processes, with the other run's peak on top), and was started again, alone,
+once the record existed. It compared every figure with the record and
+passed with ten cores in 1 h 22 min::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A clean clone of commit ``996fe38`` passed ``make ci`` (the test command,
+the ECO revision's bench and proof included) in 40 minutes beside that
+run.
 
 The project's own checks on run 60 and the handler of run 21:
 

@@ -20,7 +20,7 @@ Both levels are signed off, and global routing of the top after the tree
 ends without overflow. The sign-off command gave SIGNOFF PASS on the
 handler partition `dtu_handler` (layout of run 21, 28 checks passed in the
 run that recorded its figures, 29 in the release run) and on the top level
-`dtu_top` with the eight handler instances (layout of run 60, TOPCHECKS).
+`dtu_top` with the eight handler instances (layout of run 60, 29 checks passed in the run that recorded its figures, 30 in the release run).
 The top's layout was built by the flow of commit `aec29c5`, and both
 levels' runs were recorded at commit `caed8e4` (Handler sign-off and
 Top-level closure, in `runs/`). RTL freeze is declared at commit
