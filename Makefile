@@ -83,6 +83,8 @@ validate:
 	@echo "== validating sign-off configurations"
 	signoff validate signoff/dtu_handler.toml
 	signoff validate signoff/dtu_top.toml
+	signoff validate signoff/dtu_handler_eco.toml
+	signoff validate signoff/dtu_top_eco.toml
 
 early: early-handler early-top
 
