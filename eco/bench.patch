@@ -1,61 +1,20 @@
-diff --git a/design.json b/design.json
-index 911ee87..016b151 100644
---- a/design.json
-+++ b/design.json
-@@ -44,6 +44,7 @@
-       "+test=random +seed=2",
-       "+test=ckpt_skip",
-       "+test=zero_len",
-+      "+test=zero_skip",
-       "+test=credits_fills",
-       "+test=errors",
-       "+test=ahb",
-diff --git a/designs/dtu_handler.json b/designs/dtu_handler.json
---- a/designs/dtu_handler.json
-+++ b/designs/dtu_handler.json
-@@ -32,6 +32,7 @@
-       "+test=random +seed=2",
-       "+test=ckpt_skip",
-       "+test=zero_len",
-+      "+test=zero_skip",
-       "+test=credits_fills",
-       "+test=errors",
-       "+test=ahb",
 diff --git a/tb/README.rst b/tb/README.rst
-index bf0f256..9eb7658 100644
+index bf0f256..ff92ceb 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -14,7 +14,7 @@ handler instance.
- Running the bench
- -----------------
- 
--You build the bench and run all twelve runs in Verilator with::
-+You build the bench and run all thirteen runs in Verilator with::
- 
-     tb/run_bench.sh
- 
 @@ -36,7 +36,10 @@ Run                      What it checks
  ``test=ckpt_skip``       packets that start one byte before, at and after block
                           and row boundaries, with the latency bound
  ``test=zero_len``        zero-length row and plane tails, and every write
 -                         length from 0 to 64 bytes
-+                         length from 1 to 64 bytes
-+``test=zero_skip``       zero tails of rows, of planes and at the end of a
-+                         datatype, passed in seek steps, in writing steps and
-+                         from an entry that holds one, with the latency bound
++                         length from 1 to 64 bytes; then the zero tails of
++                         rows, of planes and at the end of a datatype, passed
++                         in seek steps, in writing steps and from an entry
++                         that holds one, with the latency bound
  ``test=credits_fills``   host depth 1, withheld credits, fills during traffic,
                           fills streaming against packet lookups, every table
                           entry read after a clear that follows its fill
-@@ -62,7 +65,7 @@ Run                      What it checks
- ``test=review``          the review cases, and every slot on every handler
- ======================== =======================================================
- 
--All twelve runs take about 18 s together in Verilator on the RTL.
-+All thirteen runs take about 18 s together in Verilator on the RTL.
- 
- Placing packets on handlers
- ---------------------------
-@@ -82,6 +85,51 @@ A handler that never finishes a packet that writes nothing is not seen by
+@@ -82,6 +85,54 @@ A handler that never finishes a packet that writes nothing is not seen by
  the write checks. ``check_handlers_free`` therefore sends one blocking packet
  per handler with credits held and fails unless all eight are taken.
  
@@ -70,7 +29,8 @@ index bf0f256..9eb7658 100644
 +zero-length write adds no bytes. A seek step that passes a block and the
 +zero tail after it counts as one step toward the latency bound.
 +
-+``test=zero_skip`` programs four datatypes:
++The second part of ``test=zero_len``, which ``test=zero_skip`` runs alone,
++programs four datatypes:
 +
 +==== ============= ============= ==============================
 +Slot c0, c1, c2    b0, b1, b2    Zero tails
@@ -100,7 +60,9 @@ index bf0f256..9eb7658 100644
 +zero-length block and the check is off. Without the define, every run that
 +meets a zero tail fails on the base revision, and each of its errors is a
 +zero-byte write. ``make -f eco/bench.mk eco-bench-base`` checks this, and
-+``eco-bench`` runs all thirteen runs on the ECO revision's RTL.
++``eco-bench`` runs all twelve runs on the ECO revision's RTL. The run
++list stays at twelve, the most that sign-off takes, which is why the
++zero-tail cases join ``test=zero_len``.
 +
 +The mutant and coverage figures below were measured on the base revision.
 +
@@ -230,7 +192,7 @@ index 9eb2ea7..18d697b 100644
            idx0++;
            block_off += slot.s0;
 diff --git a/tb/dtu_tb.sv b/tb/dtu_tb.sv
-index 93c6c81..c362889 100644
+index 93c6c81..264257c 100644
 --- a/tb/dtu_tb.sv
 +++ b/tb/dtu_tb.sv
 @@ -129,6 +129,9 @@ module dtu_tb;
@@ -419,23 +381,17 @@ index 93c6c81..c362889 100644
      latency_worst = 0;
      latency_checked = 0;
      window_start = 64'h7FFF_FFFF_FFFF_FFFF;
-@@ -2339,6 +2484,7 @@ module dtu_tb;
+@@ -2338,7 +2483,12 @@ module dtu_tb;
+       "workload": run_workload();
        "random": run_random();
        "ckpt_skip": run_ckpt_skip();
-       "zero_len": run_zero_length();
+-      "zero_len": run_zero_length();
++      "zero_len": begin
++        run_zero_length();
++        if (ZERO_SKIP)
++          run_zero_skip();
++      end
 +      "zero_skip": run_zero_skip();
        "credits_fills": run_credits_fills();
        "errors": run_errors();
        "ahb": run_ahb();
-diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index 6737d0e..c88a951 100755
---- a/tb/run_bench.sh
-+++ b/tb/run_bench.sh
-@@ -15,6 +15,7 @@ runs=(
-   "+test=random +seed=2"
-   "+test=ckpt_skip"
-   "+test=zero_len"
-+  "+test=zero_skip"
-   "+test=credits_fills"
-   "+test=errors"
-   "+test=ahb"
