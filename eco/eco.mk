@@ -76,3 +76,71 @@ eco-handler-equiv-bad: | libs
 	status=0; $(call netlist_equiv,dtu_handler,$(ECO_EQUIV_BAD)/dtu_handler.v,$(ECO_DIR)/build/dtu_handler/synth/stages,\
 	  $(ECO_EQUIV_BAD)/work,$(SS_CELL_LIBS) $(SS_MACRO_LIBS),$(ECO_HANDLER_RTL)) || status=$$?; test $$status -eq 1
 	@echo "== the damaged netlist differs from the patched RTL, as it must"
+
+# Final report, GDS and views of the ECO revision
+# The ECO database stands in for the fill stage's in a flow variant of its
+# own, so the final report, the GDS merge and the views are made as on the
+# base. The handler's abstract must keep the base's pins. The top's routed
+# database is the base's as it stands; only the handler's views and GDS
+# change, so its variant takes a copy of the base's final results and
+# merges its GDS again with the ECO handler's.
+HANDLER_ECO_RESULTS = $(BUILD_DIR)/dtu_handler/results/asap7/dtu_handler/eco
+HANDLER_ECO_LOGS = $(BUILD_DIR)/dtu_handler/logs/asap7/dtu_handler/eco
+TOP_ECO_RESULTS = $(BUILD_DIR)/dtu_top/results/asap7/dtu_top/eco
+TOP_ECO_LOGS = $(BUILD_DIR)/dtu_top/logs/asap7/dtu_top/eco
+eco_variant_dirs = $(foreach kind,results logs reports objects,$(BUILD_DIR)/$(1)/$(kind)/asap7/$(1)/eco)
+
+.PHONY: eco-handler-final do-eco-handler-final eco-handler-abstract do-eco-handler-abstract
+eco-handler-final: eco-handler
+	$(MAKE) --no-print-directory do-eco-handler-final
+
+do-eco-handler-final:
+	@echo "== ECO dtu_handler: final report and GDS"
+	rm -rf $(call eco_variant_dirs,dtu_handler)
+	mkdir -p $(HANDLER_ECO_RESULTS) $(HANDLER_ECO_LOGS)
+	cp $(ECO_DB_DIR)/6_final.odb $(HANDLER_ECO_RESULTS)/6_1_fill.odb
+	cp $(HANDLER_RESULTS)/6_1_fill.sdc $(HANDLER_ECO_RESULTS)/6_1_fill.sdc
+	cp $(HANDLER_RESULTS)/6_final.sdc $(HANDLER_ECO_RESULTS)/6_final.sdc
+	$(HANDLER_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+eco-handler-abstract: eco-handler-final
+	$(MAKE) --no-print-directory do-eco-handler-abstract
+
+do-eco-handler-abstract:
+	@echo "== ECO dtu_handler: timing views and abstract"
+	$(call write_views,dtu_handler,$(HANDLER_ECO_RESULTS),$(HANDLER_ECO_LOGS),$(HANDLER_VIEW_SDC))
+	@echo "== ECO dtu_handler: the abstract against the base's"
+	cmp $(HANDLER_RESULTS)/dtu_handler.lef $(HANDLER_ECO_RESULTS)/dtu_handler.lef
+	@echo "== the ECO abstract equals the base's"
+
+.PHONY: eco-top-final do-eco-top-final eco-top-abstract do-eco-top-abstract
+eco-top-final: eco-handler-abstract
+	$(MAKE) --no-print-directory do-eco-top-final
+
+do-eco-top-final:
+	@echo "== ECO dtu_top: the base's routed top with the ECO handler's GDS"
+	rm -rf $(call eco_variant_dirs,dtu_top)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	cp $(foreach ext,odb def v sdc spef,$(TOP_RESULTS)/6_final.$(ext)) $(TOP_ECO_RESULTS)/
+	$(TOP_FLOW) FLOW_VARIANT=eco HANDLER_VIEW_DIR=$(abspath $(HANDLER_ECO_RESULTS)) do-gds
+
+eco-top-abstract: eco-top-final
+	$(MAKE) --no-print-directory do-eco-top-abstract
+
+do-eco-top-abstract:
+	@echo "== ECO dtu_top: timing views and abstract"
+	$(call write_views,dtu_top,$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS),$(TOP_VIEW_SDC),$(abspath $(HANDLER_ECO_RESULTS)))
+
+# Sign-off of the ECO revision
+# Each configuration is run from the ECO tree's root, which holds the
+# patched RTL, bench and design description. The tree is made again with
+# each make, so the reports go to the build folder beside it.
+ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
+.PHONY: signoff-handler-eco signoff-top-eco
+signoff-handler-eco: eco-handler-abstract
+	@echo "== ECO dtu_handler: sign-off"
+	cd $(ECO_TREE_DIR) && $(SIGNOFF) signoff/dtu_handler_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_handler_eco
+
+signoff-top-eco: signoff-handler-eco eco-top-abstract
+	@echo "== ECO dtu_top: sign-off"
+	cd $(ECO_TREE_DIR) && $(SIGNOFF) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco

@@ -87,17 +87,25 @@ view_libs = $(foreach vt,LVT RVT SLVT,\
 HANDLER_VIEW_SDC = $(REPO_DIR)/flow/constraints/dtu_handler.func.sdc
 HANDLER_LOGS = $(BUILD_DIR)/dtu_handler/logs/asap7/dtu_handler/base
 
+# Views of a routed level, one session a corner: $(1) design, $(2) results,
+# $(3) logs, $(4) constraints, and $(5) the folder of the handler's views
+# that a top reads, empty for the handler.
+define write_views
+	@$(foreach corner,$(VIEW_CORNERS),\
+	  echo "== $(1): $(corner) corner view" && \
+	  VIEW_DESIGN=$(1) VIEW_CORNER=$(corner) VIEW_RESULTS=$(abspath $(2)) \
+	  VIEW_LIBS="$(call view_libs,$(view_tag_$(corner)))$(if $(5), $(5)/dtu_handler_$(corner).lib)" \
+	  VIEW_SDC=$(4) \
+	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/timing_view.tcl \
+	  > $(3)/7_view_$(corner).log 2>&1 \
+	  || { tail -20 $(3)/7_view_$(corner).log; exit 1; };)
+	@grep -h "^Timing view: wrote\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(3)/7_view_$(corner).log)
+endef
+
 .PHONY: handler-abstract
 handler-abstract: handler-final
 	@echo "== dtu_handler: timing views and abstract"
-	@$(foreach corner,$(VIEW_CORNERS),\
-	  echo "== dtu_handler: $(corner) corner view" && \
-	  VIEW_DESIGN=dtu_handler VIEW_CORNER=$(corner) VIEW_RESULTS=$(abspath $(HANDLER_RESULTS)) \
-	  VIEW_LIBS="$(call view_libs,$(view_tag_$(corner)))" VIEW_SDC=$(HANDLER_VIEW_SDC) \
-	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/timing_view.tcl \
-	  > $(HANDLER_LOGS)/7_view_$(corner).log 2>&1 \
-	  || { tail -20 $(HANDLER_LOGS)/7_view_$(corner).log; exit 1; };)
-	@grep -h "^Timing view: wrote\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(HANDLER_LOGS)/7_view_$(corner).log)
+	$(call write_views,dtu_handler,$(HANDLER_RESULTS),$(HANDLER_LOGS),$(HANDLER_VIEW_SDC))
 
 # Top views for the chip
 # The same per-corner sessions as the handler's, with the handler's view of
@@ -108,15 +116,7 @@ TOP_LOGS = $(BUILD_DIR)/dtu_top/logs/asap7/dtu_top/base
 .PHONY: top-abstract
 top-abstract: top-final
 	@echo "== dtu_top: timing views and abstract"
-	@$(foreach corner,$(VIEW_CORNERS),\
-	  echo "== dtu_top: $(corner) corner view" && \
-	  VIEW_DESIGN=dtu_top VIEW_CORNER=$(corner) VIEW_RESULTS=$(abspath $(TOP_RESULTS)) \
-	  VIEW_LIBS="$(call view_libs,$(view_tag_$(corner))) $(HANDLER_VIEW_DIR)/dtu_handler_$(corner).lib" \
-	  VIEW_SDC=$(TOP_VIEW_SDC) \
-	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/timing_view.tcl \
-	  > $(TOP_LOGS)/7_view_$(corner).log 2>&1 \
-	  || { tail -20 $(TOP_LOGS)/7_view_$(corner).log; exit 1; };)
-	@grep -h "^Timing view: wrote\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(TOP_LOGS)/7_view_$(corner).log)
+	$(call write_views,dtu_top,$(TOP_RESULTS),$(TOP_LOGS),$(TOP_VIEW_SDC),$(HANDLER_VIEW_DIR))
 
 # Exchange files
 # The router's databases are read back by the open tools as DEF only.
