@@ -39,7 +39,8 @@ eco-handler: eco-synth-handler
 	@echo "== ECO dtu_handler: the routed base takes on the ECO netlist"
 	mkdir -p $(ECO_DB_DIR)
 	python3 flow/scripts/eco_scan_netlist.py $(HANDLER_RESULTS)/6_final.v \
-	  $(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v $(ECO_DB_DIR)/dtu_handler_scan.v
+	  $(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v $(ECO_DB_DIR)/dtu_handler_scan.v \
+	  $(HANDLER_RESULTS)/scan_chains.txt $(ECO_DB_DIR)/scan_chains.txt
 	ECO_LIBS="$(call view_libs,SS)" ECO_BASE_ODB=$(HANDLER_RESULTS)/6_final.odb \
 	  ECO_NETLIST=$(ECO_DB_DIR)/dtu_handler_scan.v ECO_OUT_DIR=$(ECO_DB_DIR) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	  DETAILED_ROUTE_END_ITERATION=10 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6 \
@@ -101,6 +102,7 @@ do-eco-handler-final:
 	cp $(ECO_DB_DIR)/6_final.odb $(HANDLER_ECO_RESULTS)/6_1_fill.odb
 	cp $(HANDLER_RESULTS)/6_1_fill.sdc $(HANDLER_ECO_RESULTS)/6_1_fill.sdc
 	cp $(HANDLER_RESULTS)/6_final.sdc $(HANDLER_ECO_RESULTS)/6_final.sdc
+	cp $(ECO_DB_DIR)/scan_chains.txt $(HANDLER_ECO_RESULTS)/scan_chains.txt
 	$(HANDLER_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 eco-handler-abstract: eco-handler-final
@@ -121,7 +123,7 @@ do-eco-top-final:
 	@echo "== ECO dtu_top: the base's routed top with the ECO handler's GDS"
 	rm -rf $(call eco_variant_dirs,dtu_top)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
-	cp $(foreach ext,odb def v sdc spef,$(TOP_RESULTS)/6_final.$(ext)) $(TOP_ECO_RESULTS)/
+	cp $(foreach ext,odb def v sdc spef,$(TOP_RESULTS)/6_final.$(ext)) $(TOP_RESULTS)/scan_chains_top.txt $(TOP_ECO_RESULTS)/
 	$(TOP_FLOW) FLOW_VARIANT=eco HANDLER_VIEW_DIR=$(abspath $(HANDLER_ECO_RESULTS)) do-gds
 
 eco-top-abstract: eco-top-final
@@ -144,3 +146,30 @@ signoff-handler-eco: eco-handler-abstract
 signoff-top-eco: signoff-handler-eco eco-top-abstract
 	@echo "== ECO dtu_top: sign-off"
 	cd $(ECO_TREE_DIR) && $(SIGNOFF) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco
+
+# Own checks on the ECO revision
+# The scan shift goes through the lengthened chain, and flat timing and the
+# summed IR drop read the ECO sign-off runs' extraction and drop maps.
+.PHONY: eco-handler-scan-shift eco-top-scan-shift eco-vt-share eco-flat-timing eco-ir-sum eco-own-checks
+eco-handler-scan-shift:
+	@echo "== ECO dtu_handler: scan shift simulation of the routed netlist"
+	$(SCAN_SHIFT) --odb $(HANDLER_ECO_RESULTS)/6_final.odb --work $(ECO_DIR)/scan
+
+eco-top-scan-shift:
+	@echo "== ECO dtu_top: scan shift simulation with the ECO handlers"
+	$(SCAN_SHIFT_TOP) --top-results $(TOP_ECO_RESULTS) --handler-results $(HANDLER_ECO_RESULTS) --work $(ECO_DIR)/scan_top
+
+eco-vt-share:
+	@echo "== ECO: SLVT share of each level"
+	$(VT_SHARE) $(HANDLER_ECO_RESULTS)/6_final.def
+	$(VT_SHARE) $(TOP_ECO_RESULTS)/6_final.def
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(ECO_DIR)/checks \
+	  FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(ECO_SIGNOFF_DIR)/dtu_top_eco/parasitics \
+	  FLAT_HANDLER_NETLIST=$(HANDLER_ECO_RESULTS)/6_final.v FLAT_HANDLER_PARASITICS=$(ECO_SIGNOFF_DIR)/dtu_handler_eco/parasitics
+
+eco-ir-sum:
+	$(MAKE) --no-print-directory ir-sum IR_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_top_eco IR_HANDLER_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_handler_eco
+
+eco-own-checks: eco-handler-scan-shift eco-top-scan-shift eco-vt-share eco-flat-timing eco-ir-sum

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Carry the routed base's scan chains into a synthesized ECO netlist.
 
-usage: eco_scan_netlist.py BASE_ROUTED_V ECO_SYNTH_V OUT_V
+usage: eco_scan_netlist.py BASE_ROUTED_V ECO_SYNTH_V OUT_V [BASE_STITCH ECO_STITCH]
 
 Every register of the ECO netlist with a namesake in the base takes the
 base's scan flop and its scan input, traced back through the base's
@@ -41,7 +41,7 @@ def is_register(master):
     return master.startswith(("DFF", "SDF"))
 
 
-def main(base_path, eco_path, out_path):
+def main(base_path, eco_path, out_path, base_stitch=None, eco_stitch=None):
     _, base = read_netlist(base_path)
     eco_text, eco = read_netlist(eco_path)
 
@@ -97,6 +97,20 @@ def main(base_path, eco_path, out_path):
         if "SI" in pins:
             scan_in[name] = source(pins["SI"])
 
+    # Walk each base chain back from its scan output
+    chain_of = {}
+    for master, name, pins in driver.values():
+        port = pins.get("Y", "")
+        if not port.startswith("scan_out[") or "A" not in pins:
+            continue
+        chain = int(port[len("scan_out["):-1])
+        end = source(pins["A"])
+        while end[0] == "reg":
+            if end[1] in chain_of:
+                sys.exit(f"eco_scan_netlist: {end[1]} is on two chains")
+            chain_of[end[1]] = chain
+            end = scan_in.get(end[1], ("port", None))
+
     # Put each new register at the head of its neighbour's link
     new = [name for name in eco_registers if name not in base_registers]
     extra = {}
@@ -108,7 +122,8 @@ def main(base_path, eco_path, out_path):
         neighbour = neighbours[0]
         extra[name] = (base_registers[neighbour][0], scan_in[neighbour])
         scan_in[neighbour] = ("reg", name)
-        print(f"eco_scan_netlist: new register {name} joins the chain ahead of {neighbour}", flush=True)
+        chain_of[name] = chain_of.get(neighbour)
+        print(f"eco_scan_netlist: new register {name} joins chain {chain_of[name]} ahead of {neighbour}", flush=True)
 
     # Rewrite the registers
     edits = []
@@ -145,8 +160,25 @@ def main(base_path, eco_path, out_path):
     print(f"eco_scan_netlist: {len(edits)} cells rewritten, {len(new)} new registers, "
           f"{len(scan_in)} scan inputs, written to {out_path}")
 
+    # Lengthen the base's stitch report by the new registers
+    if base_stitch:
+        added = {}
+        for name in new:
+            if chain_of[name] is None:
+                sys.exit(f"eco_scan_netlist: new register {name} is on no chain")
+            added[chain_of[name]] = added.get(chain_of[name], 0) + 1
+        with open(base_stitch) as report, open(eco_stitch, "w") as out:
+            for line in report:
+                fields = line.split(" ", 3)
+                if len(fields) > 2 and fields[0] == "chain":
+                    chain = int(fields[1])
+                    length = int(fields[2]) + added.get(chain, 0)
+                    line = " ".join([fields[0], fields[1], str(length)] + fields[3:])
+                    print(f"eco_scan_netlist: chain {chain} has {length} flops", flush=True)
+                out.write(line)
+
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 6):
         sys.exit(__doc__.strip().splitlines()[2])
     main(*sys.argv[1:])

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: tests/scan_shift/run.sh [--fault cut|swap] [--odb FILE]"
+  echo "usage: tests/scan_shift/run.sh [--fault cut|swap] [--odb FILE] [--work DIR]"
   exit 2
 }
 
@@ -15,10 +15,12 @@ usage() {
 fault=
 build=${BUILD_DIR:-build}
 odb=$build/dtu_handler/results/asap7/dtu_handler/base/6_final.odb
+work=$build/scan
 while [ $# -gt 0 ]; do
   case $1 in
     --fault) fault=${2:-}; shift 2 ;;
     --odb) odb=${2:-}; shift 2 ;;
+    --work) work=${2:-}; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -37,7 +39,6 @@ if [ ! -f "$odb" ]; then
   exit 1
 fi
 
-work=$build/scan
 run=$work/${fault:-good}
 rm -rf "$run"
 mkdir -p "$run"

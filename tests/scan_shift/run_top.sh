@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: tests/scan_shift/run_top.sh [--fault cut|swap --chain N]"
+  echo "usage: tests/scan_shift/run_top.sh [--fault cut|swap --chain N] [--top-results DIR] [--handler-results DIR] [--work DIR]"
   exit 2
 }
 
@@ -19,10 +19,17 @@ fail() {
 # passes only when the check fails on that chain.
 fault=
 fault_chain=
+build=${BUILD_DIR:-build}
+top_results=$build/dtu_top/results/asap7/dtu_top/base
+handler_results=$build/dtu_handler/results/asap7/dtu_handler/base
+work=$build/scan_top
 while [ $# -gt 0 ]; do
   case $1 in
     --fault) fault=${2:-}; shift 2 ;;
     --chain) fault_chain=${2:-}; shift 2 ;;
+    --top-results) top_results=${2:-}; shift 2 ;;
+    --handler-results) handler_results=${2:-}; shift 2 ;;
+    --work) work=${2:-}; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -37,9 +44,6 @@ if [ -z "${SCAN_SIM:-}" ]; then
   exit 2
 fi
 
-build=${BUILD_DIR:-build}
-top_results=$build/dtu_top/results/asap7/dtu_top/base
-handler_results=$build/dtu_handler/results/asap7/dtu_handler/base
 top_netlist=$top_results/6_final.v
 handler_netlist=$handler_results/6_final.v
 top_stitch=$top_results/scan_chains_top.txt
@@ -48,7 +52,6 @@ for input in "$top_netlist" "$handler_netlist" "$top_stitch" "$handler_stitch"; 
   [ -f "$input" ] || fail "missing input $input"
 done
 
-work=$build/scan_top
 run=$work/${fault:-good}${fault_chain:+_$fault_chain}
 rm -rf "$run"
 mkdir -p "$run"
