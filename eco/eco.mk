@@ -173,3 +173,18 @@ eco-ir-sum:
 	$(MAKE) --no-print-directory ir-sum IR_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_top_eco IR_HANDLER_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_handler_eco
 
 eco-own-checks: eco-handler-scan-shift eco-top-scan-shift eco-vt-share eco-flat-timing eco-ir-sum
+
+# Hand-off views of the ECO revision
+.PHONY: handoff-handler-eco handoff-top-eco do-handoff-handler-eco do-handoff-top-eco
+handoff-handler-eco: eco-handler-abstract
+	$(MAKE) --no-print-directory do-handoff-handler-eco
+
+do-handoff-handler-eco:
+	$(call write_handoff,dtu_handler,eco,$(HANDLER_ECO_RESULTS),$(HANDLER_LEFS),$(call view_libs,SS))
+
+handoff-top-eco: eco-top-abstract
+	$(MAKE) --no-print-directory do-handoff-top-eco
+
+do-handoff-top-eco:
+	$(call write_handoff,dtu_top,eco,$(TOP_ECO_RESULTS),$(CELL_LEFS) $(HANDLER_ECO_RESULTS)/dtu_handler.lef,\
+	  $(call view_libs,SS) $(HANDLER_ECO_RESULTS)/dtu_handler_slow.lib)

@@ -173,3 +173,62 @@ floorplan-check-bad:
 	@echo "== the check failed on its rules, as it must"
 
 include $(REPO_DIR)/flow/dtu_top/top.mk
+
+# Hand-off views
+# Each level of each revision gets its GDS, abstract, Liberty views at the
+# three corners, final netlist, extracted parasitics for each corner and a
+# standalone SDC for each mode, with a list of checksums. The kit has one
+# set of RC rules, so the three SPEF files hold one extraction. The SDC
+# files are the modes' constraints as the timer applies them on the routed
+# level at the slow corner, with the port budgets' reference pins and
+# delays written out.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
+
+# $(call write_handoff,DESIGN,REVISION,RESULTS,LEFS,SLOW_LIBS)
+define write_handoff
+	@echo "== $(1), $(2) revision: hand-off views"
+	rm -rf $(HANDOFF_DIR)/$(2)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(2)/$(1)/logs
+	cp $(3)/6_final.gds $(HANDOFF_DIR)/$(2)/$(1)/$(1).gds
+	cp $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(2)/$(1)/
+	cp $(3)/6_final.v $(HANDOFF_DIR)/$(2)/$(1)/$(1).v
+	RC_LEFS="$(4)" RC_DEF=$(3)/6_final.def RC_SPEF=$(HANDOFF_DIR)/$(2)/$(1)/$(1)_SS.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -exit -no_splash -no_init -threads 1 $(REPO_DIR)/flow/scripts/extract_rc.tcl \
+	  > $(HANDOFF_DIR)/$(2)/$(1)/logs/extract.log 2>&1 || { tail -5 $(HANDOFF_DIR)/$(2)/$(1)/logs/extract.log; exit 1; }
+	$(foreach corner,$(filter-out SS,$(HANDOFF_CORNERS)),\
+	  cp $(HANDOFF_DIR)/$(2)/$(1)/$(1)_SS.spef $(HANDOFF_DIR)/$(2)/$(1)/$(1)_$(corner).spef;)
+	$(foreach mode,$(HANDOFF_MODES),\
+	  SDC_LIBS="$(5)" SDC_ODB=$(3)/6_final.odb SDC_SPEF=$(HANDOFF_DIR)/$(2)/$(1)/$(1)_SS.spef \
+	  SDC_MODE=$(REPO_DIR)/flow/constraints/$(1).$(mode).sdc SDC_OUT=$(HANDOFF_DIR)/$(2)/$(1)/$(1).$(mode).sdc \
+	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/standalone_sdc.tcl \
+	  > $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode).log 2>&1 || { tail -5 $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode).log; exit 1; };)
+	@echo "== $(1), $(2) revision: each SDC read back alone gives the same slacks"
+	$(foreach mode,$(HANDOFF_MODES),\
+	  SDC_LIBS="$(5)" SDC_ODB=$(3)/6_final.odb SDC_SPEF=$(HANDOFF_DIR)/$(2)/$(1)/$(1)_SS.spef \
+	  SDC_WRITTEN=$(HANDOFF_DIR)/$(2)/$(1)/$(1).$(mode).sdc \
+	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/standalone_sdc.tcl \
+	  > $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode)_alone.log 2>&1 || { tail -5 $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode)_alone.log; exit 1; }; \
+	  diff <(grep '^worst slack\|^tns' $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode).log) \
+	    <(grep '^worst slack\|^tns' $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode)_alone.log) && \
+	  grep -c '^worst slack\|^tns' $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode)_alone.log | grep -qx 3 && \
+	  sed 's/^/$(mode): /' <(grep '^worst slack\|^tns' $(HANDOFF_DIR)/$(2)/$(1)/logs/sdc_$(mode)_alone.log);)
+	! grep -nE '^ *source |\$$[a-z{]' $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(2)/$(1)/$(1).$(mode).sdc)
+	cd $(HANDOFF_DIR)/$(2)/$(1) && sha256sum $(1).* $(1)_* > SHA256SUMS
+	@cat $(HANDOFF_DIR)/$(2)/$(1)/SHA256SUMS
+endef
+
+.PHONY: handoff-handler handoff-top do-handoff-handler do-handoff-top
+handoff-handler: handler-abstract
+	$(MAKE) --no-print-directory do-handoff-handler
+
+do-handoff-handler:
+	$(call write_handoff,dtu_handler,base,$(HANDLER_RESULTS),$(HANDLER_LEFS),$(call view_libs,SS))
+
+handoff-top: top-abstract
+	$(MAKE) --no-print-directory do-handoff-top
+
+do-handoff-top:
+	$(call write_handoff,dtu_top,base,$(TOP_RESULTS),$(TOP_LEFS),$(call view_libs,SS) $(HANDLER_VIEW_DIR)/dtu_handler_slow.lib)
