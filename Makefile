@@ -110,8 +110,18 @@ signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
 	$(SIGNOFF) signoff/dtu_top.toml
 
-signoff: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
+# Both revisions of both levels, each signed off with the project's own
+# checks, and the hand-off views. The ECO revision is built on the base's
+# routed handler and top.
+.PHONY: signoff-base signoff-eco handoff
+signoff: signoff-base signoff-eco handoff
+
+signoff-base: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
   top-equiv top-equiv-bad walk-proof handler-routed-timing top-routed-timing correlation correlation-bad
+
+signoff-eco: signoff-top-eco eco-own-checks eco-count-bad eco-handler-equiv eco-bench eco-bench-base eco-walk-proof
+
+handoff: handoff-handler handoff-top handoff-handler-eco handoff-top-eco
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload

@@ -35,7 +35,7 @@ ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DEC
 ECO_COUNT = python3 flow/checks/eco_count.py
 
 .PHONY: eco-handler eco-count-bad
-eco-handler: eco-synth-handler
+eco-handler: eco-synth-handler handler-abstract
 	@echo "== ECO dtu_handler: the routed base takes on the ECO netlist"
 	mkdir -p $(ECO_DB_DIR)
 	python3 flow/scripts/eco_scan_netlist.py $(HANDLER_RESULTS)/6_final.v \
@@ -116,7 +116,7 @@ do-eco-handler-abstract:
 	@echo "== the ECO abstract equals the base's"
 
 .PHONY: eco-top-final do-eco-top-final eco-top-abstract do-eco-top-abstract
-eco-top-final: eco-handler-abstract
+eco-top-final: eco-handler-abstract top-final
 	$(MAKE) --no-print-directory do-eco-top-final
 
 do-eco-top-final:
