@@ -7,6 +7,9 @@ tree=$1
 work=$2
 mkdir -p "$work"
 
+# Clear the logs of earlier runs, which the count below would read
+rm -f "$work"/test=*.log
+
 # run every run, expecting failures
 echo "running the ECO bench on the base RTL in $work"
 if bash "$tree/tb/run_bench.sh" "$work"; then

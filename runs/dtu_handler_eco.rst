@@ -24,8 +24,8 @@ still during a walk.
 ============================================= ======================================
 Check                                         Result
 ============================================= ======================================
-``make eco-bench``, thirteen runs             13 pass, 51.20 GB/s, latency bound met
-``make eco-bench-base``, ECO bench on the     8 runs fail, on 160 zero-byte writes
+``make eco-bench``, twelve runs               12 pass, 51.20 GB/s, latency bound met
+``make eco-bench-base``, ECO bench on the     7 runs fail, on 140 zero-byte writes
 base RTL                                      and nothing else
 ``make eco-walk-proof``, z3                   proved in 396 s, 4 of 4 points
                                               reached, mutant told apart at cycle 10
@@ -44,15 +44,13 @@ and settings (20,394 cells, 6,759 registers), and
 that netlist: each register takes its base scan flop and its scan input,
 traced back through the base's buffers, and the new register goes at the
 head of its first neighbour's link in the walk (ahead of
-``u_walk.active``, which lengthens handler chain 0 or 1 by one flop). The
+``u_walk.active``, which lengthens chain 0 of the handler by one flop to
+3,379). The script also writes the lengthened chains' stitch report. The
 router's netlist update then takes the netlist onto the routed base with
-every other cell locked. Its report::
-
-  [INFO ECO-0020] Of 28759 inputs of registers, blocks and output ports 5 get another signal.
-                  79 gates of the new netlist come, 0 signals are mended by a few gates,
-                  5 inputs of gates move. The solver proved 1439 nets equal and gave up on 0.
-  [INFO ECO-0023] Of 31078 cells 2 go and 97 come; 5 pins of cells that stay change nets;
-                  178 nets have other pins.
+every other cell locked. Of 28,759 inputs of registers, blocks and output
+ports, 5 get another signal. It brings 79 gates of the new netlist and
+removes 2 cells, and proves 1,439 nets equal without giving up on any
+(its report is in the tools' notes).
 
 The new scan link, from ``before_zero`` straight to ``u_walk.active/SI``,
 missed hold by 9.4 ps at the fast corner in a first trial, so the stage
