@@ -9,41 +9,89 @@ supplies, and program it over AHB-Lite. The ports, registers and reset rules
 are in the interface specification. The plan of the design, with its
 floorplan and clocking, is the Bouar-DTU specification.
 
+Revisions
+---------
+
+Two revisions of the block are delivered. They differ only inside the
+handler's walk engine, so pins, outline, clocks, budgets and registers are
+the same, and so are the top's routed layout and netlist.
+
+================ ============================= ================================
+Revision         Host interface stepping       At the ports
+================ ============================= ================================
+base             the current stepping, which   a zero-length block of a
+                 accepts a zero-byte write     datatype gives one host write
+                                               with every ``hw_be`` bit low
+ECO              the next stepping, which      no host write has every
+                 rejects zero-byte writes      ``hw_be`` bit low
+================ ============================= ================================
+
+In both revisions every byte of a packet is written once, in ascending
+packed order, to the same host address. Completions and the message byte
+counts are the same, because a zero-length write adds no bytes. A datatype
+without zero-length tails gives the same writes in the same cycles. Where a
+datatype has zero-length tails, the ECO revision makes fewer host writes,
+and so takes fewer ``hw_credit`` credits, and its packets may finish a
+cycle earlier for each tail that they pass. The walk rule of each revision
+is under Packet walk in the interface specification.
+
 Hand-off views
 --------------
 
-Both revisions are delivered: the base revision and the ECO revision, which
-issues no zero-length write (see Functional ECO in the Bouar-DTU
-specification). Each revision comes with these views, built by the Makefile
-from a clean checkout:
+Each revision comes with these views, built by the Makefile from a clean
+checkout (``make handoff``, or ``make signoff``, which also signs both
+revisions off). They are written to ``build/handoff/REVISION/LEVEL/``, with
+``REVISION`` being ``base`` or ``eco`` and ``LEVEL`` being ``dtu_top`` or
+``dtu_handler``, and each folder holds a ``SHA256SUMS`` list of its files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 26 18 56
 
    * - View
-     - Levels
+     - File
      - Use
    * - GDS
-     - ``dtu_top``, ``dtu_handler``
+     - ``LEVEL.gds``
      - the top's GDS contains the handlers, merged with the kit's cells
    * - LEF abstract
-     - ``dtu_top``, ``dtu_handler``
+     - ``LEVEL.lef``
      - outline, pins, routing blockages up to M7 and the M8 and M9 supply
        straps of the top
    * - Liberty
-     - ``dtu_top``, ``dtu_handler``
-     - one view each for the SS and FF corners below
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - one view for each corner below, each written with only that corner
+       loaded
    * - Verilog netlist
-     - ``dtu_top``, ``dtu_handler``
+     - ``LEVEL.v``
      - routed netlist with scan stitched, for gate-level simulation and
        equivalence
    * - SPEF
-     - ``dtu_top``, ``dtu_handler``
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics of the routed layout, for flat timing
    * - SDC
-     - ``dtu_top``, ``dtu_handler``
-     - one file for each mode, functional and scan shift
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - one file for each mode, functional and scan shift, that stands alone
+
+The two revisions' views of a level differ as follows:
+
+================= =============================================================
+Level             Views that differ between the revisions
+================= =============================================================
+``dtu_handler``   GDS, netlist, SPEF and Liberty. The LEF abstract is the same
+                  file.
+``dtu_top``       GDS, because it contains the handlers, and Liberty, whose
+                  arcs through a handler follow its views. The LEF, netlist
+                  and SPEF of the top are the same.
+================= =============================================================
+
+Each SDC file holds the mode's constraints as the timer applies them on
+the routed level, with numbers only and no script to source. The port
+budgets are written with the clock's reference pin (``-reference_pin``), a
+register clock pin inside the block, so that they count from the clock's
+arrival at the block's port registers, as described under Clocks. The
+delays were evaluated at the SS corner. Each file was read back alone and
+gave the same slacks as the constraints it came from.
 
 The SRAMs inside the block are the kit's ``fakeram`` macros, whose Liberty is
 typical only. Any figure that rests on them, including the arcs of the
@@ -57,16 +105,16 @@ FF       fast, 0.77 V, 0 C        hold in both modes, the fast Liberty view
 TT       typical, 0.70 V, 25 C    power and static IR drop
 ======== ======================== ============================================
 
-ASAP7 has one extraction rule set, so the SPEF is the same at all corners.
+ASAP7 has one extraction rule set, so the three SPEF files hold the same
+extraction.
 The uncertainties and derates are under Clocks, resets and crossings in the
 Bouar-DTU specification.
 
 Placement and supplies
 ----------------------
 
-The block's bounding box is about 630 x 445 um with a notch of 470 x 140 um
-at its north-east corner for the host interface block (first cut, resized
-after synthesis). The block routes signals on M1 to M7 and carries its
+The block's bounding box is 650.1 x 459.3 um with a notch of 485.1 x
+144.7 um at its north-east corner for the host interface block. The block routes signals on M1 to M7 and carries its
 supplies on M8 and M9, so no chip-level wiring can cross it. The ``hw_``
 pins face the host interface block across the notch's two inner edges,
 beside the inside corner. Keep the host interface block's
@@ -272,6 +320,23 @@ Scan
 
 The block has 20 scan chains on ``scan_in`` and ``scan_out``, assigned as
 given under Top-level ports in the interface specification. Shift with
-``scan_en`` and ``test_mode`` at 1. The longest chains are the top's ``clk``
-chains, about 3,800 flops each (an estimate before layout), so a load takes
-about 38 us. The netlist of each revision has the chains stitched.
+``scan_en`` and ``test_mode`` at 1. The netlist of each revision has the
+chains stitched.
+
+========== ================= ============== ==============
+Chains     Runs through      Base           ECO
+========== ================= ============== ==============
+0 to 15    the handlers'     3,378 each     3,379 on even
+           chains 0 and 1                   chains, 3,378
+                                            on odd ones
+16 to 18   the top, ``clk``  4,680 each     4,680 each
+19         the top, ``hclk`` 1,720          1,720
+========== ================= ============== ==============
+
+The longest chains hold 4,680 flops, so a load at 10 ns takes 46.8 us. The
+ECO's new register joins chain 0 of each handler, which top chains 0, 2
+and so on to 14 run through. The kit's scan flops have only an inverting
+output. In the base revision every chain delivers its data at ``scan_out``
+as it was shifted in, but in the ECO revision chains 0, 2 and so on to 14
+deliver it inverted, so generate the test patterns from each revision's own
+netlist.

@@ -674,5 +674,10 @@ The ECO is a script on the frozen database. The clock tree, the partition
 pins and the top are frozen, and at most 300 cells per handler are added or
 moved. New flops join existing clock leaves and scan chains. The ECO is
 proven equivalent to the patched RTL and has a separate sign-off configuration
-with the same limits. Its bench run is still planned (see the design
-review).
+with the same limits. In the ECO revision the bench's ``test=zero_len`` run
+also covers the zero tails of rows, of planes and at the end of a datatype,
+in seek and writing steps and from an entry that holds one.
+
+As built, the ECO needs one flop, ``u_walk.before_zero``, because the tail
+lengths come from the slot copy, which stands still during a walk, and 79
+gates. Its timing is given in Bouar-DTU walk restructuring.
