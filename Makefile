@@ -158,6 +158,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dtu_top.v
 TOP_SDC := $(TOP_SDC_FUNC)
 include flow/flow.mk
 include flow/checks/checks.mk
+include flow/checks/walk_forms.mk
 include eco/eco.mk
 include eco/bench.mk
 

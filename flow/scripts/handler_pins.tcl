@@ -61,3 +61,34 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 set_io_pin_constraint -pin_names $request -region top:*
 puts "Pins: [llength $south] south, [llength $control] control at x = [format %.1f $middle], [llength $request] north"
 puts "Pins: $::env(PLACE_PINS_ARGS)"
+
+# Fix the pins in given shapes
+# A comparison in the base's floorplan gives the base's pin shapes as lines
+# "pin NAME LAYER X0 Y0 X1 Y1" in microns, and the pin placer that follows
+# moves no fixed pin. The shapes are made directly, because place_pin draws
+# M3 pins 1 nm longer than the pin placer does.
+if {[env_var_exists_and_non_empty FIXED_PINS]} {
+  set tech [[ord::get_db] getTech]
+  set stream [open $::env(FIXED_PINS)]
+  set fixed 0
+  foreach line [split [read $stream] "\n"] {
+    lassign [regexp -all -inline {\S+} $line] kind name layer x0 y0 x1 y1
+    if {$kind ne "pin"} {
+      continue
+    }
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      utl::error FLW 912 "no port $name for its fixed pin"
+    }
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $pin setPlacementStatus FIRM
+    incr fixed
+  }
+  close $stream
+  puts "Pins: $fixed fixed as $::env(FIXED_PINS) gives them"
+}

@@ -6,6 +6,16 @@
 # cells into the netlist.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Keep a given outline
+# A run given the flow's DIE_AREA and CORE_AREA, such as a comparison in the
+# base's floorplan, takes that outline unsized. The floorplan refuses a
+# utilization beside them, so the utilization is dropped.
+if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {
+  unset ::env(CORE_UTILIZATION)
+  puts "Core sizing: outline given, die $::env(DIE_AREA), core $::env(CORE_AREA)"
+  return
+}
+
 # Scan flops replace plain flops after the floorplan, and taps come with the
 # rows. Both are counted here so that the floorplan starts at the target.
 set block [ord::get_db_block]

@@ -120,6 +120,7 @@ SIGNOFF PASS counts as signed off.
 | `make bench` | the testbench through the sign-off command on the RTL |
 | `make walk-equiv` | the walk step's serial form against its restructured form at the walk unit, and a try at the handler's ports with the equivalence checker, which gives no answer |
 | `make walk-proof` | the walk step's two forms at the handler's ports, with the open prover, a cover run and a mutant |
+| `make walk-forms` | the walk step's two forms synthesized and placed in the routed handler's outline, macro and pin places, and their walk registers' slack after placement at the slow corner beside the base's placed handler, in `build/walk_forms/summary.txt` (`-j2` with `PNR_THREADS=4` runs the forms side by side) |
 | `make handler-own-checks` | scan shift simulation and SLVT share of the routed handler, with their bad inputs |
 | `make top-scan-shift` | scan shift simulation of the routed top with its eight handlers, and `make top-scan-shift-fault` on damaged chains |
 | `make flat-timing`, `make ir-sum` | flat timing of the top with its eight handlers in every mode and corner, and the two levels' IR drop added per rail, after both sign-off runs |
