@@ -77,6 +77,9 @@ synth: synth-handler synth-top
 # Each partial run writes to a folder of its own, so runs never empty each
 # other's results.
 SIGNOFF := signoff run
+# The four full runs take the release bars with RELEASE=1, and a core count
+# with SIGNOFF_JOBS.
+SIGNOFF_FULL = $(SIGNOFF) $(if $(RELEASE),--release) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 .PHONY: validate early early-handler early-top bench signoff-handler signoff-top signoff
 validate:
@@ -104,11 +107,11 @@ bench:
 # top is built on the handler's views.
 signoff-handler: handler-abstract
 	@echo "== dtu_handler: sign-off"
-	$(SIGNOFF) signoff/dtu_handler.toml
+	$(SIGNOFF_FULL) signoff/dtu_handler.toml
 
 signoff-top: signoff-handler top-final
 	@echo "== dtu_top: sign-off"
-	$(SIGNOFF) signoff/dtu_top.toml
+	$(SIGNOFF_FULL) signoff/dtu_top.toml
 
 # Both revisions of both levels, each signed off with the project's own
 # checks, and the hand-off views. The ECO revision is built on the base's

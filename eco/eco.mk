@@ -141,11 +141,11 @@ ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
 .PHONY: signoff-handler-eco signoff-top-eco
 signoff-handler-eco: eco-handler-abstract
 	@echo "== ECO dtu_handler: sign-off"
-	cd $(ECO_TREE_DIR) && $(SIGNOFF) signoff/dtu_handler_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_handler_eco
+	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) signoff/dtu_handler_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_handler_eco
 
 signoff-top-eco: signoff-handler-eco eco-top-abstract
 	@echo "== ECO dtu_top: sign-off"
-	cd $(ECO_TREE_DIR) && $(SIGNOFF) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco
+	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco
 
 # Own checks on the ECO revision
 # The scan shift goes through the lengthened chain, and flat timing and the
