@@ -64,6 +64,96 @@ foreach inst [$block getInsts] {
 # Route the changed nets with the handler's layers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Clock each new register from its nearest register's leaf
+# The netlist update hangs a new register on the first net of the tree that
+# carries its clock, next to the root, where it saw 58 ps of slew and
+# arrived 80 ps early. It moves to the leaf net of the nearest register
+# whose leaf clocks registers only and reaches the clock port through
+# buffers alone, not through a clock gate, and both nets are routed again.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] == 1 ? [[lindex $ports 0] getName] : ""}]
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return [[$driver getMaster] getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc register_leaf {net} {
+  if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]] || [clock_source $net] ne "clk"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![string match {*DFF*} [[[$iterm getInst] getMaster] getName]] && \
+        ![string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_nets $net]} {
+    dict set leaf_nets $net [register_leaf $net]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set nearest_distance 0
+  foreach other [$block getInsts] {
+    if {![dict exists $base_cells [$other getName]] || ![string match SDF* [[$other getMaster] getName]]} {
+      continue
+    }
+    set net [[$other findITerm CLK] getNet]
+    if {![dict get $leaf_nets $net]} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 920 "no register leaf for [$inst getName]"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set leaf [[$nearest findITerm CLK] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  foreach net [list $old_net $leaf] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "ECO: %s clocked from %s (was %s), like %s %.1f um away, %d sinks" [$inst getName] \
+    [$leaf getName] [$old_net getName] [$nearest getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}] \
+    [expr {[llength [$leaf getITerms]] - 1}]]
+}
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 
