@@ -104,14 +104,14 @@ placement, because the ECO adds its skip to this path.
      - +46.3 ps
      - run 21, sign-off record, ``make walk-timing-routed``
    * - ECO revision, routed, the router's extraction
-     - +89.8 ps
-     - +138.3 ps
-     - +40.2 ps
+     - +97.7 ps
+     - +140.4 ps
+     - +40.1 ps
      - ECO on run 21, ``make walk-timing-routed``
    * - ECO revision at sign-off, sign-off's extraction
-     - +105.7 ps
-     - +153.7 ps
-     - +46.3 ps
+     - +112.4 ps
+     - +153.9 ps
+     - +46.2 ps
      - ECO sign-off record, ``make walk-timing-routed``
 
 Both forms were synthesized with the same script and settings and placed
@@ -121,12 +121,12 @@ netlist and placement are those of the base. The serial form gives 488
 fewer cells, but its worst walk path has nine more logic levels and 11.4 ps
 less slack, and its handler loses 39.5 ps.
 
-In the base, the worst walk register is ``block_bytes``, reached from the
-position's compare with the block's end. In the ECO revision it is the new
-``before_zero`` (from ``block_offset[0]``), which is 29.8 ps tighter at
-sign-off and still keeps 105.7 ps. The step registers keep 153.7 ps in the
-ECO revision, against 170.3 ps in the base, since the step's select takes
-one more term.
+In both revisions the worst walk register is ``block_bytes``, reached from
+the position's compare with the block's end, which the ECO's select term
+lengthens: it keeps 112.4 ps at sign-off in the ECO revision, 23.1 ps less
+than in the base. The new register ``before_zero`` is not among the ten
+worst walk ends. The step registers keep 153.9 ps in the ECO revision,
+against 170.3 ps in the base.
 
 Threshold voltages
 ------------------
@@ -145,10 +145,9 @@ base, walk         19 of 29     the adder's carry chain (``MAJx2``, ``FAx1``),
                                 ``AND4x2``, ``AO21x2``, ``INVx2``
 base, step         25 of 35     the same carry chain, and the select
                                 (``AO21``, ``AND4``, ``OA211x2``, ``AO32x1``)
-ECO, walk          19 of 30     ``AO21x1``, ``OA331x1``, ``OA21x2``,
-                                ``MAJx2``, ``AO221x1``, ``AND3x1``,
-                                ``AND4x2``, ``AO21x2``, ``OA211x2``, and the
-                                ECO's two new ``AO32x1``
+ECO, walk          17 of 27     the carry chain, ``XNOR2x2``, ``AND3x1``,
+                                ``AND4x2``, ``AO21x2``, ``OA211x2``,
+                                ``INVx1``
 ECO, step          17 of 27     the carry chain, ``XNOR2x2``, ``AND3x1``,
                                 ``AND4x2``, ``AO21x2``, ``AND2x2``
 ================== ============ =============================================
