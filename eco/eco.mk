@@ -136,16 +136,18 @@ do-eco-top-abstract:
 # Sign-off of the ECO revision
 # Each configuration is run from the ECO tree's root, which holds the
 # patched RTL, bench and design description. The tree is made again with
-# each make, so the reports go to the build folder beside it.
+# each make, so the reports go to the build folder beside it. The build
+# folder is given as an absolute path, because sign-off plants its faults
+# in a copy of the tree, from which the relative default does not reach.
 ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
 .PHONY: signoff-handler-eco signoff-top-eco
 signoff-handler-eco: eco-handler-abstract
 	@echo "== ECO dtu_handler: sign-off"
-	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) signoff/dtu_handler_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_handler_eco
+	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) -D build=$(abspath $(BUILD_DIR)) signoff/dtu_handler_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_handler_eco
 
 signoff-top-eco: signoff-handler-eco eco-top-abstract
 	@echo "== ECO dtu_top: sign-off"
-	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco
+	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) -D build=$(abspath $(BUILD_DIR)) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco
 
 # Own checks on the ECO revision
 # The scan shift goes through the lengthened chain, and flat timing and the

@@ -25,3 +25,8 @@ reason = "the zero-length skip is placed and routed on the base's routed handler
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 300
+
+# The ECO netlist must differ from an RTL that leaves out one changed cone
+[[fault]]
+patch = "tests/faults/eco_zero_flag_cone.patch"
+fails = "rtl"
