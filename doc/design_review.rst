@@ -9,9 +9,7 @@ of the fixed plan found S1 to S5, which are folded into the interface
 specification and the Bouar-DTU specification.
 
 Each row names the testbench run (by its plusargs) or the layout or sign-off
-run that shows the fix. A name marked ``planned:`` is a run that does not
-exist yet, so that part of the row is not yet covered. A named run shows the
-fix only once it passes.
+run that shows the fix. A named run shows the fix only once it passes.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +88,8 @@ fix only once it passes.
      - The held address and data have no reset. ``hresetn`` clears the core
        side's request synchronizer. A core-ready flag makes core registers
        answer ERROR while the core is in reset.
-     - ``test=fabric_reset``, ``test=core_reset``, planned: sign-off
-       crossings check of ``dtu_top``
+     - ``test=fabric_reset``, ``test=core_reset``, sign-off
+       crossings check of ``dtu_top`` (run 60)
    * - R9
      - A clock gate blocks a synchronous reset. After power-up or scan
        shift, a skid-buffer valid flag left at 1 sends a write to a random
@@ -172,8 +170,8 @@ fix only once it passes.
        clock that the reset does not clear (``dtu_sync`` with
        ``RESYNC`` = 1). The minimum resets are 16 ``clk`` and 8 ``hclk``
        cycles, 20 ns each.
-     - ``test=reset_both``, ``test=fabric_reset``, planned: sign-off
-       crossings check of ``dtu_top``
+     - ``test=reset_both``, ``test=fabric_reset``, sign-off
+       crossings check of ``dtu_top`` (run 60)
    * - S3
      - With carry strides the next row starts at block + D1 only from a
        row's last block. The ECO's skip of a zero tail (``c0`` = 4,
@@ -186,7 +184,9 @@ fix only once it passes.
        start + ``s2`` in parallel. Entries hold both offsets. The ECO then
        changes only select logic and counters.
      - ``test=ckpt_skip``, ``test=zero_len``. For the ECO revision,
-       planned: ``test=zero_len``.
+       ``test=zero_len`` with its zero-tail cases (``make eco-bench``),
+       ``make eco-walk-proof`` and the ECO's timing in Bouar-DTU walk
+       restructuring.
    * - S4
      - A credit returned on the first ``clk`` edge after ``rst_n`` rises
        reaches a counter that is still in reset and is lost for good. The
