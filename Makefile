@@ -115,9 +115,12 @@ signoff-top: signoff-handler top-final
 
 # Both revisions of both levels, each signed off with the project's own
 # checks, and the hand-off views. The ECO revision is built on the base's
-# routed handler and top.
+# routed handler and top. Two jobs run at a time (SIGNOFF_PARALLEL), in the
+# order that SIGNOFF_ORDER adds below.
+SIGNOFF_PARALLEL ?= 2
 .PHONY: signoff-base signoff-eco handoff
-signoff: signoff-base signoff-eco handoff
+signoff:
+	$(MAKE) -j$(SIGNOFF_PARALLEL) --no-print-directory SIGNOFF_ORDER=1 signoff-base signoff-eco handoff
 
 signoff-base: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
   top-equiv top-equiv-bad walk-proof handler-routed-timing top-routed-timing correlation correlation-bad
@@ -164,6 +167,21 @@ include flow/checks/checks.mk
 include flow/checks/walk_forms.mk
 include eco/eco.mk
 include eco/bench.mk
+
+# Order of make signoff
+# Each check waits for the layout or the sign-off run whose results it
+# reads. The ECO top's sign-off waits for the base top's, because two top
+# runs at once need more memory than the build machine has.
+ifdef SIGNOFF_ORDER
+handler-scan-shift handler-scan-shift-fault handler-vt-share handler-vt-share-bad handler-routed-timing eco-count-bad: handler-final
+top-scan-shift top-scan-shift-fault top-vt-share top-routed-timing: top-final handler-abstract
+flat-timing flat-timing-bad ir-sum ir-sum-bad: signoff-top
+correlation correlation-bad: signoff-top handler-routed-timing top-routed-timing
+signoff-top-eco: signoff-top
+eco-handler-scan-shift eco-handler-equiv: eco-handler-final
+eco-top-scan-shift eco-vt-share: eco-top-final
+eco-flat-timing eco-ir-sum: signoff-top-eco
+endif
 
 # Walk step: serial form against the restructured one, at the walk unit
 .PHONY: walk-equiv

@@ -151,7 +151,9 @@ signoff-top-eco: signoff-handler-eco eco-top-abstract
 
 # Own checks on the ECO revision
 # The scan shift goes through the lengthened chain, and flat timing and the
-# summed IR drop read the ECO sign-off runs' extraction and drop maps.
+# summed IR drop read the ECO sign-off runs' extraction and drop maps. They
+# call the base's checks with the ECO's inputs, without the order of make
+# signoff, which would hold them behind the base's sign-off again.
 .PHONY: eco-handler-scan-shift eco-top-scan-shift eco-vt-share eco-flat-timing eco-ir-sum eco-own-checks
 eco-handler-scan-shift:
 	@echo "== ECO dtu_handler: scan shift simulation of the routed netlist"
@@ -167,12 +169,12 @@ eco-vt-share:
 	$(VT_SHARE) $(TOP_ECO_RESULTS)/6_final.def
 
 eco-flat-timing:
-	$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(ECO_DIR)/checks \
+	$(MAKE) --no-print-directory SIGNOFF_ORDER= flat-timing CHECKS_OUT=$(ECO_DIR)/checks \
 	  FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(ECO_SIGNOFF_DIR)/dtu_top_eco/parasitics \
 	  FLAT_HANDLER_NETLIST=$(HANDLER_ECO_RESULTS)/6_final.v FLAT_HANDLER_PARASITICS=$(ECO_SIGNOFF_DIR)/dtu_handler_eco/parasitics
 
 eco-ir-sum:
-	$(MAKE) --no-print-directory ir-sum IR_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_top_eco IR_HANDLER_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_handler_eco
+	$(MAKE) --no-print-directory SIGNOFF_ORDER= ir-sum IR_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_top_eco IR_HANDLER_SIGNOFF=$(ECO_SIGNOFF_DIR)/dtu_handler_eco
 
 eco-own-checks: eco-handler-scan-shift eco-top-scan-shift eco-vt-share eco-flat-timing eco-ir-sum
 

@@ -25,6 +25,8 @@ flow_target_route = route
 flow_target_final = finish
 
 # Per level: import the netlist and constraints, then run a stage.
+# The flow runs one job at a time, also under a parallel make, because its
+# floorplan stage lacks a prerequisite that parallel jobs need.
 # A new netlist or SDC clears the level's later results, because the flow
 # is told (-o) never to rebuild its own synthesis outputs. It clears the
 # GDS merge's technology file too, whose LEF paths count from the results
@@ -32,7 +34,7 @@ flow_target_final = finish
 # and the merge placed the mirrored handlers by an empty outline.
 define flow_level
 $(1)_RESULTS = $(BUILD_DIR)/$(2)/results/asap7/$(2)/base
-$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REPO_DIR)/flow/$(2)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(2) \
   FLOW_HOME=$(FLOW_HOME) \
