@@ -5,9 +5,9 @@ The ECO revision makes the walk pass a zero-length row or plane tail in the
 step that leaves the block before it, so that no host write has every byte
 enable low. It is built as a change to the routed handler of run 21, the
 base that both levels were signed off with. This record covers the RTL,
-the bench, the proof and the stage on the routed database. The ECO
-revision's views, its top-level integration and its sign-off are not done
-yet.
+the bench, the proof, the stage on the routed database and the ECO
+handler's views. Its sign-off at both levels is in ECO sign-off, in
+``runs/``.
 
 RTL, bench and proof
 --------------------
@@ -76,36 +76,64 @@ moved    0
 total    101   limit 300
 ======== ===== ==========================================================
 
-The new register sits at (68.1, 47.3) um on the existing leaf
-``clknet_leaf_3_clk``, whose buffer stands 20 um away and whose other eight
-sinks lie 14 to 57 um off; no clock buffer was added. Its loads are 4 um
-and, through the two hold buffers, 21 um away.
+The netlist update hung the new register on ``clknet_leaf_3_clk``, the net
+next to the clock root that drives two buffers of the tree, four clock gates
+and an SRAM. In a first sign-off of that layout its clock pin saw 58.4 ps of
+slew at the typical corner (limit 60 ps), and the clock skew rose from
+49.7 ps to 129.3 ps. The stage now moves the new register to the leaf of its
+nearest register whose leaf clocks registers only and reaches the clock
+port through buffers alone: ``clknet_leaf_54_clk``, which clocks
+``u_walk.first1`` 4.1 um away and 18 other registers. A first version of
+that step took the nearest leaf of any kind, a gated leaf of the slot
+registers, so it now traces each leaf back to the port. Both nets are routed
+again, with 0 router markers after the last round. At sign-off the clock
+slew is 33.3 ps and the skew 54.7 ps, as in the base within 5 ps. No clock
+buffer was added.
 
 ``make eco-handler-equiv`` proves the routed ECO netlist equal to the
 patched RTL with scan_en and test_mode at 0 (the equivalence checker,
-EQUIVALENT, in about 90 s). Its bad input, ``make
+EQUIVALENT, in 9 s). Its bad input, ``make
 eco-handler-equiv-bad``, does not yet fail as it must: the checker gave no
 answer (exit 2, no relation between the registers found) on each of three
 damaged netlists, the zero-tail flag's D input tied low (a constant
 register, 10 minutes), the first XNOR that the ECO added made an XOR (10
 minutes), and the same with the reset ``rst_n`` named and held for two
-cycles (budget of 870 s used up). This is a listed miss: the equivalence
-of the ECO netlist stands only with a bad input that has not yet been seen
-to fail.
+cycles (budget of 870 s used up). Its random runs made registers differ
+but reached no port, because the damage shows only in a walk over a zero
+tail, after a slot is programmed and a packet arrives. This stays a listed
+miss. The ECO sign-off configuration plants the matching fault instead: an
+RTL whose zero-tail flag has lost its input cone, against which sign-off's
+rtl check must find the ECO netlist different, and does (``u_walk.before_zero``'s
+next state differs).
 
-Timing on sign-off's extraction (the open extractor in sign-off's setting,
-functional constraints, one corner a session):
+Timing of the routed ECO handler: the worst ends from the two sign-off
+records, and the walk's registers on each sign-off run's SPEF (functional
+constraints, one corner a session, ``make walk-timing-routed``):
 
 =============================== ============== ==============
 Figure                          Base           ECO
 =============================== ============== ==============
-setup at SS, worst end          +46.3 ps       +46.3 ps
-hold at FF, worst end           +11.4 ps       +10.9 ps
-walk registers at SS, worst     +135.5 ps      +105.8 ps
-                                (block_bytes)  (before_zero)
+setup at SS, worst end          +46.43 ps      +46.35 ps
+hold at FF, worst end           +11.28 ps      +10.89 ps
+walk registers at SS, worst     +135.5 ps      +112.4 ps
+                                (block_bytes)  (block_bytes)
+step registers at SS, worst     +170.3 ps      +153.9 ps
 =============================== ============== ==============
 
-Not done yet: the ECO handler's GDS and per-corner views, the top with
-those views in its frozen routed database, the ECO sign-off configurations
-with their [frozen] tables, the four sign-off runs, the scan shift
-simulation with the lengthened chain, the hand-off views and the release.
+Views
+-----
+
+``make eco-handler-final`` runs the router's final report and the GDS merge
+on the ECO database in a flow variant of its own (``eco``), and ``make
+eco-handler-abstract`` writes the Liberty view of each corner in a session
+of its own and the abstract, which must equal the base's byte for byte, and
+does. The SRAMs' and cells' GDS are merged as in the base.
+
+=================================== ===========================================
+Own check on the ECO handler        Result
+=================================== ===========================================
+scan shift, ``make                  2 chains of 3,379 and 3,378 flops, 0
+eco-handler-scan-shift``            mismatches, lengths as the stitch report
+SLVT share, ``make eco-vt-share``   0.92% (267 cells)
+cells changed, ``make eco-handler`` 101 (99 added, 2 removed), limit 300
+=================================== ===========================================
