@@ -49,3 +49,4 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 58,dtu_top,39332,global route of run 57's tree with up to 60 rounds (trial),grt,,,,1,,,,,
 59,dtu_top,39332,run 57 with 60 global-route rounds; crossings' outer wires off M2; ECO hold 20 ps,final,,0,17.5,0,0,,,,
 60,dtu_top,39332,run 59's route with ECO hold 30 ps,final,21.9,0,7.8,0,0,,,15.2,6.1
+61,dtu_handler,20394,ECO on run 21: zero-length skip (101 cells changed) with the new register on its nearest register's ungated leaf,eco,40.1,0,,,0,4661,29094,46.4,10.9

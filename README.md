@@ -96,7 +96,8 @@ Open:
 |---|---|
 | `doc/specification.rst` | the plan: units, memories, pipeline, walk step, clocks, floorplan, power, ECO rule |
 | `doc/interface.rst` | ports, registers, datatype walk, errors and resets, enough to verify from |
-| `doc/integration.rst` | hand-off views, clocks, reset sequencing, programming order |
+| `doc/integration.rst` | the two revisions, hand-off views, clocks, reset sequencing, programming order, scan |
+| `doc/walk_restructuring.rst` | the walk step's serial and restructured forms, the proof of their equality at the ports, and their timing from placement to sign-off in both revisions |
 | `doc/constraints.rst` | how every budget, derate and exception is derived |
 | `doc/design_review.rst` | the review table and the run that covers each finding |
 | `runs/` | the table of runs (`runs/runs.csv`), a record of each run that decided something, sign-off figures (`runs/signoff.csv`), layout pictures |
@@ -127,11 +128,15 @@ SIGNOFF PASS counts as signed off.
 | `make handler-routed-timing top-routed-timing`, `make correlation` | the forecast of sign-off's timing from the routed layouts, and its comparison with both sign-off runs |
 | `make eco-tree`, `make eco-bench`, `make eco-walk-proof` | the ECO revision's tree, bench and walk proof |
 | `make eco-handler`, `make eco-handler-equiv`, `make eco-count-bad` | the ECO on the routed handler with its count of changed cells, the routed ECO netlist against the patched RTL, and the count on a bad input |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks; run as one command on a clean clone, see Status |
+| `make eco-handler-abstract`, `make eco-top-abstract` | the ECO handler's final report, GDS and views, and the base's routed top with the ECO handler's GDS, with its views |
+| `make signoff-handler-eco signoff-top-eco`, `make eco-own-checks` | the ECO revision's two sign-off runs, from the ECO tree, and its scan shift, SLVT share, flat timing and summed IR drop |
+| `make walk-timing-routed` | the walk's registers after routing and on sign-off's extraction, base and ECO |
+| `make handoff` | the hand-off views of both levels and revisions in `build/handoff/` |
+| `make signoff` | both revisions of both levels from a clean checkout: layouts, the ECO stage, the four sign-off runs, the project's own checks and the hand-off views, two jobs at a time; `RELEASE=1` applies the release bars, and `SIGNOFF_JOBS` sets the sign-off command's cores |
 
-A layout takes minutes (the top about ten on eight threads); the top's
-sign-off run takes well over an hour, most of it in DRC and the clock
-check. `PNR_THREADS` sets the router's threads (8 by default), and runs
+A layout takes minutes (the top about ten on eight threads, the ECO stage
+one); the top's sign-off run takes well over an hour, most of it in DRC and
+the clock check. `PNR_THREADS` sets the router's threads (8 by default), and runs
 repeat exactly at a fixed count.
 
 `build/` holds every result and is never committed.
