@@ -13,9 +13,18 @@ ECO_FROM ?= head
 
 .PHONY: eco-tree eco-walk-proof eco-synth-handler
 
+# The tree's build folder holds links to the layouts and reports that its
+# sign-off configurations read, so that sign-off records them as the
+# tree's own inputs. Absolute links still reach them from the copy of the
+# tree in which sign-off plants its faults.
+ECO_TREE_LINKS = dtu_handler:$(abspath $(BUILD_DIR))/dtu_handler dtu_top:$(abspath $(BUILD_DIR))/dtu_top \
+  eco_synth:$(ECO_DIR)/build eco_signoff:$(ECO_DIR)/signoff
+
 eco-tree:
 	@echo "== ECO tree in $(ECO_TREE_DIR)"
 	$(ECO_APPLY) $(if $(filter worktree,$(ECO_FROM)),--worktree) $(ECO_TREE_DIR)
+	mkdir -p $(ECO_TREE_DIR)/build $(ECO_DIR)/build $(ECO_DIR)/signoff
+	$(foreach link,$(ECO_TREE_LINKS),ln -s $(lastword $(subst :, ,$(link))) $(ECO_TREE_DIR)/build/$(firstword $(subst :, ,$(link)));)
 
 # The walk proof script must run from the root of the tree it checks.
 eco-walk-proof: eco-tree
@@ -136,18 +145,16 @@ do-eco-top-abstract:
 # Sign-off of the ECO revision
 # Each configuration is run from the ECO tree's root, which holds the
 # patched RTL, bench and design description. The tree is made again with
-# each make, so the reports go to the build folder beside it. The build
-# folder is given as an absolute path, because sign-off plants its faults
-# in a copy of the tree, from which the relative default does not reach.
+# each make, so the reports go to the build folder beside it.
 ECO_SIGNOFF_DIR = $(ECO_DIR)/signoff
 .PHONY: signoff-handler-eco signoff-top-eco
 signoff-handler-eco: eco-handler-abstract
 	@echo "== ECO dtu_handler: sign-off"
-	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) -D build=$(abspath $(BUILD_DIR)) signoff/dtu_handler_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_handler_eco
+	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) signoff/dtu_handler_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_handler_eco
 
 signoff-top-eco: signoff-handler-eco eco-top-abstract
 	@echo "== ECO dtu_top: sign-off"
-	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) -D build=$(abspath $(BUILD_DIR)) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco
+	cd $(ECO_TREE_DIR) && $(SIGNOFF_FULL) signoff/dtu_top_eco.toml --out $(ECO_SIGNOFF_DIR)/dtu_top_eco
 
 # Own checks on the ECO revision
 # The scan shift goes through the lengthened chain, and flat timing and the
