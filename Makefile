@@ -125,9 +125,9 @@ signoff:
 signoff-base: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
   top-equiv top-equiv-bad walk-proof handler-routed-timing top-routed-timing correlation correlation-bad
 
-signoff-eco: signoff-top-eco eco-own-checks eco-count-bad eco-handler-equiv eco-bench eco-bench-base eco-walk-proof
+signoff-eco: signoff-top-eco eco-own-checks eco-count-bad eco-abstract-bad eco-handler-equiv eco-bench eco-bench-base eco-walk-proof
 
-handoff: handoff-handler handoff-top handoff-handler-eco handoff-top-eco
+handoff: handoff-handler handoff-top handoff-handler-eco handoff-top-eco handoff-sdc-bad
 
 # Simulation of single bench runs: make sim TEST=ahb SEED=3
 TEST ?= workload
@@ -181,6 +181,8 @@ signoff-top-eco: signoff-top
 eco-handler-scan-shift eco-handler-equiv: eco-handler-final
 eco-top-scan-shift eco-vt-share: eco-top-final
 eco-flat-timing eco-ir-sum: signoff-top-eco
+eco-abstract-bad: eco-handler-abstract
+handoff-sdc-bad: handoff-handler
 endif
 
 # Walk step: serial form against the restructured one, at the walk unit

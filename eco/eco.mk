@@ -124,6 +124,16 @@ do-eco-handler-abstract:
 	cmp $(HANDLER_RESULTS)/dtu_handler.lef $(HANDLER_ECO_RESULTS)/dtu_handler.lef
 	@echo "== the ECO abstract equals the base's"
 
+# The abstract comparison on a copy with one pin moved by 1 nm, which must fail
+.PHONY: eco-abstract-bad
+eco-abstract-bad:
+	@echo "== ECO dtu_handler: abstract comparison with a moved pin, which must fail"
+	mkdir -p $(ECO_DIR)/abstract_bad
+	awk '!done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' \
+	  $(HANDLER_ECO_RESULTS)/dtu_handler.lef > $(ECO_DIR)/abstract_bad/dtu_handler.lef
+	! cmp $(HANDLER_RESULTS)/dtu_handler.lef $(ECO_DIR)/abstract_bad/dtu_handler.lef
+	@echo "== the comparison failed on the bad input, as it must"
+
 .PHONY: eco-top-final do-eco-top-final eco-top-abstract do-eco-top-abstract
 eco-top-final: eco-handler-abstract top-final
 	$(MAKE) --no-print-directory do-eco-top-final

@@ -234,3 +234,22 @@ handoff-top: top-abstract
 
 do-handoff-top:
 	$(call write_handoff,dtu_top,base,$(TOP_RESULTS),$(TOP_LEFS),$(call view_libs,SS) $(HANDLER_VIEW_DIR)/dtu_handler_slow.lib)
+
+# A written SDC whose clock is tightened to 1 ns must not give the slacks of
+# the constraints it came from
+HANDOFF_BAD_DIR = $(HANDOFF_DIR)/bad
+.PHONY: handoff-sdc-bad
+handoff-sdc-bad:
+	@echo "== standalone SDC with a tighter clock, which must give other slacks"
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(HANDOFF_BAD_DIR)
+	sed -E 's/^(create_clock -name clk -period )1250\.0000 /\11000.0000 /' \
+	  $(HANDOFF_DIR)/base/dtu_handler/dtu_handler.func.sdc > $(HANDOFF_BAD_DIR)/dtu_handler.func.sdc
+	grep -q '^create_clock -name clk -period 1000.0000 ' $(HANDOFF_BAD_DIR)/dtu_handler.func.sdc
+	SDC_LIBS="$(call view_libs,SS)" SDC_ODB=$(HANDLER_RESULTS)/6_final.odb \
+	  SDC_SPEF=$(HANDOFF_DIR)/base/dtu_handler/dtu_handler_SS.spef SDC_WRITTEN=$(HANDOFF_BAD_DIR)/dtu_handler.func.sdc \
+	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/standalone_sdc.tcl \
+	  > $(HANDOFF_BAD_DIR)/sdc_func_alone.log 2>&1
+	! diff <(grep '^worst slack\|^tns' $(HANDOFF_DIR)/base/dtu_handler/logs/sdc_func.log) \
+	  <(grep '^worst slack\|^tns' $(HANDOFF_BAD_DIR)/sdc_func_alone.log)
+	@echo "== the read-back comparison failed on the bad input, as it must"

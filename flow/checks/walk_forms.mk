@@ -105,3 +105,19 @@ walk-timing-routed:
 	  echo "walk timing: $(point)" && \
 	  TIMING_SPEF=$(walk_routed_spef_$(point)) \
 	  $(call walk_timing,$(walk_routed_odb_$(firstword $(subst _, ,$(point)))),$(WALK_ROUTED_DIR)/$(point));)
+
+# The serial form placed by the normal flow, which sizes its own core and
+# places its own pins, must fail the comparison with the base's floorplan
+WALK_BAD_DIR = $(WALK_FORMS_DIR)/bad
+.PHONY: walk-forms-bad
+walk-forms-bad: walk-forms-base
+	@echo "== walk forms: the serial form in a floorplan of its own, which must differ"
+	rm -rf $(WALK_BAD_DIR)
+	mkdir -p $(WALK_BAD_DIR)
+	$(MAKE) -j1 --no-print-directory handler-place BUILD_DIR=$(WALK_BAD_DIR) HANDLER_RTL="$(walk_form_rtl_serial)" \
+	  PNR_THREADS=$(PNR_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) > $(WALK_BAD_DIR)/flow.log 2>&1 \
+	  || { tail -30 $(WALK_BAD_DIR)/flow.log; exit 1; }
+	$(call walk_places,$(WALK_BAD_DIR)/dtu_handler/results/asap7/dtu_handler/base/2_floorplan.odb,$(WALK_BAD_DIR)/2_floorplan.places)
+	! diff $(WALK_BASE_DIR)/2_floorplan.places $(WALK_BAD_DIR)/2_floorplan.places > $(WALK_BAD_DIR)/2_floorplan.diff
+	@echo "walk forms: $$(grep -c '^[<>]' $(WALK_BAD_DIR)/2_floorplan.diff) lines differ, first: $$(grep -m1 '^[<>]' $(WALK_BAD_DIR)/2_floorplan.diff)"
+	@echo "== the comparison failed on the bad input, as it must"
