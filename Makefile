@@ -183,6 +183,7 @@ eco-top-scan-shift eco-vt-share: eco-top-final
 eco-flat-timing eco-ir-sum: signoff-top-eco
 eco-abstract-bad: eco-handler-abstract
 handoff-sdc-bad: handoff-handler
+$(HANDLER_RESULTS)/3_place.odb: | handler-final
 endif
 
 # Walk step: serial form against the restructured one, at the walk unit

@@ -121,13 +121,11 @@ routed_session = CORR_LIBS="$(call routed_libs_$(1),$(lastword $(subst _, ,$(2))
   $(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit -no_splash -no_init $(ROUTED_SCRIPT)
 
 .PHONY: handler-routed-timing top-routed-timing
-handler-routed-timing: $(HANDLER_RESULTS)/6_final.def
-top-routed-timing: $(TOP_RESULTS)/6_final.def
 handler-routed-timing top-routed-timing: %-routed-timing:
 	@echo "== $(LEVEL_NAME_$*): routed timing on sign-off's extraction"
 	rm -rf $(ROUTED_DIR)/$*
 	mkdir -p $(ROUTED_DIR)/$*
-	RC_LEFS="$($(call upper,$*)_LEFS)" RC_DEF=$< RC_SPEF=$(ROUTED_DIR)/$*/extracted.spef \
+	RC_LEFS="$($(call upper,$*)_LEFS)" RC_DEF=$(routed_results_$*)/6_final.def RC_SPEF=$(ROUTED_DIR)/$*/extracted.spef \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -exit -no_splash -no_init -threads 1 $(CHECKS_REPO)/flow/scripts/extract_rc.tcl \
 	  > $(ROUTED_DIR)/$*/extract.log 2>&1 || { tail -5 $(ROUTED_DIR)/$*/extract.log; exit 1; }
