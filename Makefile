@@ -120,7 +120,8 @@ signoff-top: signoff-handler top-final
 SIGNOFF_PARALLEL ?= 2
 .PHONY: signoff-base signoff-eco handoff
 signoff:
-	$(MAKE) -j$(SIGNOFF_PARALLEL) --no-print-directory SIGNOFF_ORDER=1 signoff-base signoff-eco handoff
+	$(MAKE) -j$(SIGNOFF_PARALLEL) --no-print-directory SIGNOFF_ORDER=1 HANDLER_VIEW_DIR=$(abspath $(HANDLER_RESULTS)) \
+	  signoff-base signoff-eco handoff
 
 signoff-base: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
   top-equiv top-equiv-bad walk-proof handler-routed-timing top-routed-timing correlation correlation-bad
@@ -170,9 +171,12 @@ include eco/bench.mk
 
 # Order of make signoff
 # Each check waits for the layout or the sign-off run whose results it
-# reads. The ECO top's sign-off waits for the base top's, because two top
+# reads, and the top's layout for the handler's views, which make signoff
+# names from the start, since they do not exist yet when make reads this
+# file. The ECO top's sign-off waits for the base top's, because two top
 # runs at once need more memory than the build machine has.
 ifdef SIGNOFF_ORDER
+top-final: handler-abstract
 handler-scan-shift handler-scan-shift-fault handler-vt-share handler-vt-share-bad handler-routed-timing eco-count-bad: handler-final
 top-scan-shift top-scan-shift-fault top-vt-share top-routed-timing: top-final handler-abstract
 flat-timing flat-timing-bad ir-sum ir-sum-bad: signoff-top
