@@ -32,16 +32,19 @@ to all four:
 
 | Level | Revision | Layout | Record run | Release run |
 |---|---|---|---|---|
-| `dtu_handler` | base | run 21 | 28 checks passed | 29 passed |
-| `dtu_top` | base | run 60 | 29 passed | 30 passed |
-| `dtu_handler` | ECO | run 61, the ECO on run 21 | 29 passed | in the release run |
-| `dtu_top` | ECO | run 60 with the ECO handlers | 29 passed | in the release run |
+| `dtu_handler` | base | run 21 | 28 checks passed | 28 passed |
+| `dtu_top` | base | run 60 | 29 passed | 29 passed |
+| `dtu_handler` | ECO | run 61, the ECO on run 21 | 29 passed | 30 passed |
+| `dtu_top` | ECO | run 60 with the ECO handlers | 29 passed | 30 passed |
 
-Release 1.0 is the commit that adds this section. From a clean clone of
-it, `make signoff RELEASE=1` builds both revisions of both levels, runs the
-four sign-off configurations with the release bars, the project's own
-checks and the hand-off views, and its figures are compared with the table
-below (Release run, in `runs/`).
+Release 1.0 is commit `8705946`. From a clean clone of it, `make signoff
+RELEASE=1` built both revisions of both levels and ran the four sign-off
+configurations with the release bars (in the clone, where no locked folder
+lies beside the checkout, the lock check is not applicable), the project's
+own checks and the hand-off views. The release column gives that run's
+counts. In the checkout, beside the locked limits, the base's release runs
+had passed 29 and 30 checks, the lock check among them. The clean clone's
+verdicts and figures are in Release run, in `runs/`.
 
 | Target | Limit | Handler, base | Handler, ECO | Top, base | Top, ECO |
 |---|---|---|---|---|---|
@@ -93,7 +96,6 @@ Closed:
 
 Open:
 
-- The release run, `make signoff RELEASE=1` from a clean clone of the release commit, is recorded in Release run, in `runs/`, once it has finished; until then the ECO revision's runs with the release bars are those of its record runs' configurations only.
 - The project's own equivalence step has no bad input that fails for the ECO: on each of three damaged ECO netlists the checker gives no answer (exit 2), because the damage shows at the ports only in a walk over a zero tail (`make eco-handler-equiv-bad`, a listed miss). Sign-off's planted fault stands in for that trial.
 - The top's ECO stage repairs against the router's own extraction, with margins from the comparison with sign-off. They do not bound the router's error on every end (up to 47.7 ps of setup on run 60's column branches to H6), so a routed layout is judged by the forecast.
 - The forecast reads a few ends up to 26.8 ps (handler) and 12.5 ps (top) worse than sign-off, with sign-off's own SPEF too; the two timers' difference was not traced.
