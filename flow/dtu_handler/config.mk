@@ -51,6 +51,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/eco_area.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/place_repair.tcl
+
+# Spare cells, as the specification's Spare cells section plans them
+# About 2% of the synthesized cells in clusters of 21 on a 33 um grid, with
+# clusters of their own over the walk engine, the write split and the
+# request path.
+export SPARE_KIT = INVx2:2 BUFx4:2 NAND2x1:3 NOR2x1:3 AOI21x1:2 OAI21x1:2 \
+  AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 SDFHx1:1 TIEHIx1:1
+export SPARE_VT = R
+export SPARE_CLOCK = clk
+export SPARE_PITCH = 33
+export SPARE_DENSE = u_walk:3 u_split:1 u_req:2
 export SCAN_CHAINS = 2
 
 # Clock tree

@@ -66,6 +66,18 @@ export POST_RESIZE_TCL = $(SCRIPT_DIR)/top_repair.tcl
 export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/top_post_detail_place.tcl
 
+# Spare cells, as the specification's Spare cells section plans them
+# The handler's kit on an 80 um grid over the hub, strips and channels, with
+# clusters of their own over ingress, distribution, the merge stages,
+# completion and the host port: about 2% of the top's synthesized cells.
+export SPARE_KIT = INVx2:2 BUFx4:2 NAND2x1:3 NOR2x1:3 AOI21x1:2 OAI21x1:2 \
+  AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 SDFHx1:1 TIEHIx1:1
+export SPARE_VT = R
+export SPARE_CLOCK = clk
+export SPARE_PITCH = 80
+export SPARE_DENSE = u_ingress:3 u_dist:2 u_merge_hub:1 u_merge_col1:1 u_merge_col2:1 \
+  u_merge_col3:1 u_completion:2 u_host_port:2
+
 # Clock tree
 # The tree's options are the router's own. Repair waits for the hook, which
 # restitches the chains leaf by leaf and reads the constraints again.

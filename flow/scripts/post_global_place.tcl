@@ -8,4 +8,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Insert the spare cells, and stitch the chains again with the spare flops
+source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]

@@ -30,6 +30,9 @@ puts "Top guide: regions removed"
 
 source [file join [file dirname [info script]] top_fanout.tcl]
 
+# Insert the spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Stitch the top's chains by location and buffer scan_en
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]

@@ -1,0 +1,218 @@
+# Spare cells
+#
+# Inserted after global placement, as the specification's Spare cells
+# section plans them. Clusters stand on a regular grid over the rows and,
+# more densely, over the units most likely to change. Each cluster holds
+# the kit in SPARE_KIT (master:count, without the threshold suffix) and a
+# TIELO cell that ties every input of the cluster's gates and its flops' D
+# input. Gates and tie cells get dont_touch, and their outputs stay open.
+# Spare flops stay free, so that the clock tree takes them as ordinary
+# sinks: their clock pin joins the clock port's net here, their scan enable
+# the scan_en port's net, and the chains are stitched again by the caller.
+#
+# SPARE_PITCH    grid pitch in um
+# SPARE_DENSE    unit:clusters, for units whose registers get clusters of
+#                their own
+# SPARE_CLOCK    clock port of the spare flops
+# SPARE_VT       threshold suffix of the spare masters
+# Writes REPORTS_DIR/spare_cells.rpt: the clusters, the count by master,
+# and the largest distance from a register to the nearest cluster.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set vt $::env(SPARE_VT)
+set pitch [expr {int($::env(SPARE_PITCH) * $dbu)}]
+
+proc spare_master {db name vt} {
+  set master [$db findMaster "${name}_ASAP7_75t_$vt"]
+  if {$master eq "NULL"} {
+    utl::error FLW 960 "spare master $name not found"
+  }
+  return $master
+}
+
+# Row segments by their lower edge: a place is free if a row holds it
+set rows [dict create]
+set row_height 0
+set row_base ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  if {$row_base eq "" || [$box yMin] < $row_base} {
+    set row_base [$box yMin]
+  }
+}
+proc in_rows {x y margin} {
+  upvar rows rows row_height row_height row_base row_base
+  set key [expr {$row_base + (($y - $row_base) / $row_height) * $row_height}]
+  if {![dict exists $rows $key]} {
+    return 0
+  }
+  foreach segment [dict get $rows $key] {
+    lassign $segment x0 x1
+    if {$x >= $x0 + $margin && $x <= $x1 - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers and their units
+set registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master]} {
+    lassign [$inst getLocation] x y
+    lappend registers [list [$inst getName] $x $y]
+  }
+}
+
+# The regular grid. A grid point that no row holds moves to the nearest
+# free place within half a pitch (narrow strips between macros), and is
+# dropped if none is free or another cluster already stands that close.
+set core [$block getCoreArea]
+set margin [expr {int(1 * $dbu)}]
+set step [expr {int(1 * $dbu)}]
+set points {}
+proc near_point {points x y distance} {
+  foreach point $points {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < $distance} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    set found ""
+    for {set radius 0} {$radius <= $pitch / 2 && $found eq ""} {incr radius $step} {
+      foreach {dx dy} [list 0 $radius 0 -$radius $radius 0 -$radius 0 $radius $radius -$radius -$radius $radius -$radius -$radius $radius] {
+        if {[in_rows [expr {$x + $dx}] [expr {$y + $dy}] $margin]} {
+          set found [list [expr {$x + $dx}] [expr {$y + $dy}]]
+          break
+        }
+      }
+    }
+    if {$found ne "" && ![near_point $points {*}$found [expr {$pitch / 2}]]} {
+      lappend points [list {*}$found grid]
+    }
+  }
+}
+set grid_count [llength $points]
+
+# Dense clusters: a unit's registers, sorted along the longer side of their
+# spread, are cut into equal groups, and each group's median register gives
+# a cluster.
+foreach entry $::env(SPARE_DENSE) {
+  lassign [split $entry :] unit count
+  set members {}
+  foreach register $registers {
+    if {[string match "${unit}.*" [lindex $register 0]]} {
+      lappend members $register
+    }
+  }
+  if {[llength $members] < $count} {
+    utl::error FLW 961 "unit $unit has [llength $members] registers for $count spare clusters"
+  }
+  set xs [lsort -integer [lmap member $members {lindex $member 1}]]
+  set ys [lsort -integer [lmap member $members {lindex $member 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set members [lsort -integer -index $index $members]
+  set size [expr {[llength $members] / $count}]
+  for {set group 0} {$group < $count} {incr group} {
+    set part [lrange $members [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set part_x [lsort -integer [lmap member $part {lindex $member 1}]]
+    set part_y [lsort -integer [lmap member $part {lindex $member 2}]]
+    set middle [expr {[llength $part] / 2}]
+    lappend points [list [lindex $part_x $middle] [lindex $part_y $middle] $unit]
+  }
+}
+
+# Build each cluster
+set kit {}
+foreach entry $::env(SPARE_KIT) {
+  lassign [split $entry :] name count
+  lappend kit [spare_master $db $name $vt] $count
+}
+set tie_master [spare_master $db TIELOx1 $vt]
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
+  utl::error FLW 962 "clock or scan enable net for the spare flops not found"
+}
+set counts [dict create]
+set cluster 0
+set report [open [file join $::env(REPORTS_DIR) spare_cells.rpt] w]
+puts $report "Spare clusters (x y in um, kind)"
+foreach point $points {
+  lassign $point x y kind
+  set prefix [format "spare_c%02d" $cluster]
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set tie_net [odb::dbNet_create $block ${prefix}_lo]
+  [$tie findITerm L] connect $tie_net
+  $tie setDoNotTouch 1
+  dict incr counts [$tie_master getName]
+  foreach {master count} $kit {
+    set function [string tolower [regsub {x[0-9p]+$} [regsub {_ASAP7.*$} [$master getName] {}] {}]]
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block $master ${prefix}_${function}_$copy]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict incr counts [$master getName]
+      set flop [string match SDF* [$master getName]]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$flop && $pin eq "CLK"} {
+          $iterm connect $clock_net
+        } elseif {$flop && $pin eq "SE"} {
+          $iterm connect $enable_net
+        } elseif {$flop && $pin eq "SI"} {
+          # stitched by the caller
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+      if {!$flop} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  $tie_net setDoNotTouch 1
+  puts $report [format "%s %8.2f %8.2f %s" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $kind]
+  incr cluster
+}
+
+# Count by master, and the largest distance from a register to a cluster
+set total 0
+puts $report "\nSpare cells by master"
+foreach master [lsort [dict keys $counts]] {
+  puts $report [format "%-24s %5d" $master [dict get $counts $master]]
+  incr total [dict get $counts $master]
+}
+set worst 0
+set worst_name ""
+foreach register $registers {
+  lassign $register name rx ry
+  set nearest -1
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $rx) + abs([lindex $point 1] - $ry)}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name $name
+  }
+}
+set summary [format "Spare cells: %d in %d clusters (%d on the grid, %d over units); farthest register %.1f um from a cluster (%s)" \
+  $total $cluster $grid_count [expr {$cluster - $grid_count}] [expr {double($worst) / $dbu}] $worst_name]
+puts $report "\n$summary"
+close $report
+puts $summary
