@@ -641,6 +641,71 @@ SLVT cells may make up at most 35% of the cells of each level, which is
 restricted. The walk step and the merge paths are expected to take most of
 the SLVT share.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional change can be made
+in the metal and via layers alone. The spares are placed in clusters, and
+every cluster holds the same kit:
+
+========================== ===== ==========================================
+Cell (RVT)                 Count Use
+========================== ===== ==========================================
+``INVx2``                  2     inversion, and inverter pairs for hold
+``BUFx4``                  2     buffering and hold delay
+``NAND2x1``, ``NOR2x1``    3, 3  general logic
+``AOI21x1``, ``OAI21x1``   2, 2  and-or and select logic
+``AOI22x1``, ``OAI22x1``   1, 1  two-input multiplexing
+``XOR2x1``, ``XNOR2x1``    1, 1  compares and counters
+``SDFHx1``                 1     a register, already on a clock leaf and a
+                                 scan chain
+``TIEHIx1``                1     a constant 1 for the change
+``TIELOx1``                1     ties every input of the cluster
+========================== ===== ==========================================
+
+The kit has no two-input multiplexer because the library has none, and an
+AOI22 with an inverter serves as one. The inverting gates are the library's
+smallest complete set, and the non-inverting AO and OA forms that synthesis
+prefers are built from them with an inverter. The drive strengths are the
+middle of the library's range, so that a spare can drive a wire across its
+neighbourhood without a buffer.
+
+About 2% of each level's synthesized cells are spares. A typical late fix
+to control logic touches a few tens of gates and at most a few registers in
+one unit, and the handler's smallest control units hold a few hundred
+cells. 2% gives each unit that is likely to change one or two clusters of
+its own, with every function two or three times over, and more on the
+grid around it. The spares take about 0.3% of the core area and, like any
+other 2% of the cells, about 2% of the leakage, and they do not change the
+outlines.
+
+The clusters stand on a regular grid over the rows, with clusters of their
+own over the units most likely to change. These are the units that follow
+the host interface and the datatype rules, where a change of the next
+stepping lands, rather than the datapath and the memories:
+
+========= ========== ============ ================================================ ====================
+Level     Grid pitch Clusters     Units with clusters of their own                 Farthest register
+========= ========== ============ ================================================ ====================
+handler   33 um      13 + 6       walk engine (3), write split (1), request path   34 um
+                                  (2)
+top       80 um      29 + 13      ingress (3), distribution (2), merge stages (1   see runs
+                                  each), completion (2), host port (2)
+========= ========== ============ ================================================ ====================
+
+A unit's own clusters stand at the medians of equal groups of its
+registers, taken along the longer side of their spread. A grid point over a
+macro moves to the nearest row within half a pitch, which places clusters
+in the channels and strips of the top, and is dropped where none is free.
+The last column gives the largest distance from a register to the nearest
+cluster after placement, and every cluster holds every function.
+
+The spares are inserted after global placement and legalized with the
+rest. Gates and tie cells are kept from repair, with their outputs open.
+Spare registers are free, so the clock tree takes them as ordinary sinks,
+and they are stitched into the scan chains with their data input tied. Using
+one later needs no change to the tree or the chains.
+
 Functional ECO
 --------------
 
