@@ -24,3 +24,7 @@ walk_equiv = tools/walk_equiv.sh $(1)
 # $(call netlist_equiv,TOP,ODB or NETLIST,STAGES,WORK_DIR,LIBS,RTL), with
 # EQUIV_CLOCKS and EQUIV_BLACKBOXES in the environment when needed
 netlist_equiv = tools/netlist_equiv.sh $(1) $(2) $(3) $(4) $(5) -- $(6)
+
+# Patch synthesis onto the spares' functions:
+# $(PATCH_SYNTH) MODULE OUT "ALLOWED CELLS" LIBERTY..., with PATCH_SDC in the environment
+PATCH_SYNTH = tools/patch_synth.sh
