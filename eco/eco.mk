@@ -36,28 +36,49 @@ eco-synth-handler: eco-tree
 	$(MAKE) -C $(ECO_TREE_DIR) synth-handler BUILD_DIR=$(ECO_DIR)/build
 
 # ECO on the routed handler
-# The synthesized ECO netlist takes the base's scan chains, the routed base
-# takes on that netlist with every other cell locked, and the changed nets
-# are routed again. The count of changed cells must stay within 300.
-ECO_DB_DIR = $(ECO_DIR)/dtu_handler
+# The metal-only stage lays the patch onto the base's spare cells and
+# changes only wires and vias. The all-layer stage, the fallback for a
+# change that the spares cannot serve, takes on the synthesized ECO netlist
+# with every base cell locked and places new cells. ECO_METHOD chooses
+# which of the two gives the ECO revision.
+ECO_METHOD ?= metal
+ECO_DB_DIR = $(ECO_DIR)/dtu_handler_$(ECO_METHOD)
 ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_COUNT = python3 flow/checks/eco_count.py
+ECO_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=10 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6 \
+  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl
+ECO_SPARE_CELLS = $(foreach cell,INVx2 BUFx4 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1 TIEHIx1 TIELOx1,$(cell)_ASAP7_75t_R)
+ECO_PATCH_LIBS = $(foreach lib,INVBUF_RVT_SS_nldm_220122 SIMPLE_RVT_SS_nldm_211120 AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120,\
+  $(SS_DIR)/asap7sc7p5t_$(lib).lib)
 
-.PHONY: eco-handler eco-count-bad
-eco-handler: eco-synth-handler handler-abstract
-	@echo "== ECO dtu_handler: the routed base takes on the ECO netlist"
-	mkdir -p $(ECO_DB_DIR)
-	python3 flow/scripts/eco_scan_netlist.py $(HANDLER_RESULTS)/6_final.v \
-	  $(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v $(ECO_DB_DIR)/dtu_handler_scan.v \
-	  $(HANDLER_RESULTS)/scan_chains.txt $(ECO_DB_DIR)/scan_chains.txt
-	ECO_LIBS="$(call view_libs,SS)" ECO_BASE_ODB=$(HANDLER_RESULTS)/6_final.odb \
-	  ECO_NETLIST=$(ECO_DB_DIR)/dtu_handler_scan.v ECO_OUT_DIR=$(ECO_DB_DIR) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
-	  DETAILED_ROUTE_END_ITERATION=10 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6 \
-	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  $(OPENROAD_EXE) -threads $(PNR_THREADS) -exit -no_splash -no_init flow/scripts/handler_eco.tcl \
-	  > $(ECO_DB_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DB_DIR)/eco.log; exit 1; }
-	grep '^ECO:' $(ECO_DB_DIR)/eco.log
+.PHONY: eco-handler eco-handler-metal eco-handler-all-layer eco-count-bad
+eco-handler: eco-handler-$(ECO_METHOD)
+	@echo "== ECO dtu_handler: changed cells against the base"
 	$(ECO_COUNT) $(HANDLER_RESULTS)/6_final.def $(ECO_DB_DIR)/6_final.def --list $(ECO_DB_DIR)/changes.tsv
+
+eco-handler-metal: eco-synth-handler handler-abstract | libs
+	@echo "== ECO dtu_handler: metal-only, on the base's spares"
+	rm -rf $(ECO_DIR)/dtu_handler_metal
+	ECO_BASE_RESULTS=$(HANDLER_RESULTS) ECO_SYNTH=$(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v \
+	  ECO_OUT_DIR=$(ECO_DIR)/dtu_handler_metal ECO_LIBS="$(call view_libs,SS)" ECO_LIBS_SS="$(call view_libs,SS)" \
+	  ECO_SDC=$(HANDLER_VIEW_SDC) ECO_SETUP_TIME=40 ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
+	  PATCH_SYNTH=$(PATCH_SYNTH) PATCH_LIBS="$(ECO_PATCH_LIBS)" NETLIST_UPDATE_TCL=$(NETLIST_UPDATE_TCL) \
+	  RC_LEFS="$(HANDLER_LEFS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OPENROAD_EXE=$(OPENROAD_EXE) \
+	  PNR_THREADS=$(PNR_THREADS) $(ECO_ROUTE_SETTINGS) flow/scripts/eco_metal.sh
+	cp $(HANDLER_RESULTS)/scan_chains.txt $(ECO_DIR)/dtu_handler_metal/scan_chains.txt
+
+eco-handler-all-layer: eco-synth-handler handler-abstract
+	@echo "== ECO dtu_handler: all layers, the routed base takes on the ECO netlist"
+	mkdir -p $(ECO_DIR)/dtu_handler_all-layer
+	python3 flow/scripts/eco_scan_netlist.py $(HANDLER_RESULTS)/6_final.v \
+	  $(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v $(ECO_DIR)/dtu_handler_all-layer/dtu_handler_scan.v \
+	  $(HANDLER_RESULTS)/scan_chains.txt $(ECO_DIR)/dtu_handler_all-layer/scan_chains.txt
+	ECO_LIBS="$(call view_libs,SS)" ECO_BASE_ODB=$(HANDLER_RESULTS)/6_final.odb \
+	  ECO_NETLIST=$(ECO_DIR)/dtu_handler_all-layer/dtu_handler_scan.v ECO_OUT_DIR=$(ECO_DIR)/dtu_handler_all-layer \
+	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R $(ECO_ROUTE_SETTINGS) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(OPENROAD_EXE) -threads $(PNR_THREADS) -exit -no_splash -no_init flow/scripts/handler_eco.tcl \
+	  > $(ECO_DIR)/dtu_handler_all-layer/eco.log 2>&1 || { tail -20 $(ECO_DIR)/dtu_handler_all-layer/eco.log; exit 1; }
+	grep '^ECO:' $(ECO_DIR)/dtu_handler_all-layer/eco.log
 
 # The placed base against the routed base moves nearly every cell
 eco-count-bad: $(HANDLER_RESULTS)/3_place.def

@@ -11,18 +11,28 @@ synth = "build/eco_synth/dtu_handler/synth/dtu_handler.v"
 def = "build/dtu_handler/results/asap7/dtu_handler/eco/6_final.def"
 gds = "build/dtu_handler/results/asap7/dtu_handler/eco/6_final.gds"
 
-# The ECO is a change to the signed-off base layout
+# The ECO is a metal-only change to the signed-off base layout
 [frozen]
 start = "build/dtu_handler/results/asap7/dtu_handler/base/6_final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_walk.before_zero$_DFF_P_", "_24106_", "hold9202"]
-reason = "the zero-length skip is placed and routed on the base's routed handler with every other cell locked, and the clock tree, the pins and the outline are frozen; u_walk.before_zero is the ECO's new register, which joins an existing leaf net of the tree, and _24106_ and hold9202 are the gate and the hold buffer whose cone the ECO replaced"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the zero-length skip is wired onto the base's spare cells, so every cell keeps its master, place and orientation, fill included, and only wires and vias change; the new register is a spare flop that was on its clock leaf and scan chain from the start"
 
-# At most 300 cells added, removed, resized or moved
+# No cell added, removed, resized or moved
 [[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 300
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # The ECO netlist must differ from an RTL that leaves out one changed cone
 [[fault]]

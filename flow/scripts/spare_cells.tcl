@@ -1,22 +1,10 @@
 # Spare cells
-#
-# Inserted after global placement, as the specification's Spare cells
-# section plans them. Clusters stand on a regular grid over the rows and,
-# more densely, over the units most likely to change. Each cluster holds
-# the kit in SPARE_KIT (master:count, without the threshold suffix) and a
-# TIELO cell that ties every input of the cluster's gates and its flops' D
-# input. Gates and tie cells get dont_touch, and their outputs stay open.
-# Spare flops stay free, so that the clock tree takes them as ordinary
-# sinks: their clock pin joins the clock port's net here, their scan enable
-# the scan_en port's net, and the chains are stitched again by the caller.
-#
-# SPARE_PITCH    grid pitch in um
-# SPARE_DENSE    unit:clusters, for units whose registers get clusters of
-#                their own
-# SPARE_CLOCK    clock port of the spare flops
-# SPARE_VT       threshold suffix of the spare masters
-# Writes REPORTS_DIR/spare_cells.rpt: the clusters, the count by master,
-# and the largest distance from a register to the nearest cluster.
+
+# Clusters of the kit in SPARE_KIT (master:count) stand on a grid of
+# SPARE_PITCH um and over the units in SPARE_DENSE (unit:clusters). Gates
+# and tie cells keep dont_touch with their outputs open. Spare flops stay
+# free, because a dont_touch flop stops the tree builder, and the caller
+# stitches them into the chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
