@@ -69,11 +69,10 @@ eco-handler-metal: eco-synth-handler handler-abstract | libs
 
 eco-handler-all-layer: eco-synth-handler handler-abstract
 	@echo "== ECO dtu_handler: all layers, the routed base takes on the ECO netlist"
+	rm -rf $(ECO_DIR)/dtu_handler_all-layer
 	mkdir -p $(ECO_DIR)/dtu_handler_all-layer
-	python3 flow/scripts/eco_scan_netlist.py $(HANDLER_RESULTS)/6_final.v \
-	  $(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v $(ECO_DIR)/dtu_handler_all-layer/dtu_handler_scan.v \
-	  $(HANDLER_RESULTS)/scan_chains.txt $(ECO_DIR)/dtu_handler_all-layer/scan_chains.txt
 	ECO_LIBS="$(call view_libs,SS)" ECO_BASE_ODB=$(HANDLER_RESULTS)/6_final.odb \
+	  ECO_SYNTH=$(ECO_DIR)/build/dtu_handler/synth/dtu_handler.v ECO_SCAN_SCRIPT=flow/scripts/eco_scan_netlist.py \
 	  ECO_NETLIST=$(ECO_DIR)/dtu_handler_all-layer/dtu_handler_scan.v ECO_OUT_DIR=$(ECO_DIR)/dtu_handler_all-layer \
 	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R $(ECO_ROUTE_SETTINGS) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(OPENROAD_EXE) -threads $(PNR_THREADS) -exit -no_splash -no_init flow/scripts/handler_eco.tcl \

@@ -147,6 +147,17 @@ handler-picture top-picture: %-picture:
 	  openroad -exit -no_init -no_splash $(REPO_DIR)/flow/scripts/layout_picture.tcl
 	python3 $(REPO_DIR)/flow/scripts/png_palette.py $(REPO_DIR)/runs/$(LEVEL_NAME_$*)_$(PICTURE_STAGE).png 16
 
+# Spare inventory and picture of a routed level
+# The handler's picture marks in red the spares that the metal-only ECO uses.
+SPARE_PLAN_handler = $(wildcard $(BUILD_DIR)/eco/dtu_handler_metal/plan.tsv)
+.PHONY: handler-spares top-spares
+handler-spares top-spares: %-spares:
+	@echo "== $(LEVEL_NAME_$*): spare inventory and picture"
+	SPARE_ODB=$($(call upper,$*)_RESULTS)/6_final.odb SPARE_REPORT=$(REPO_DIR)/runs/$(LEVEL_NAME_$*)_spares.txt \
+	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/spare_report.tcl
+	python3 $(REPO_DIR)/flow/scripts/spare_map_png.py $($(call upper,$*)_RESULTS)/6_final.def \
+	  $(REPO_DIR)/runs/$(LEVEL_NAME_$*)_spares.png $(SPARE_PLAN_$*)
+
 upper = $(if $(filter handler,$(1)),HANDLER,TOP)
 LEVEL_NAME_handler = dtu_handler
 LEVEL_NAME_top = dtu_top

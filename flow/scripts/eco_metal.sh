@@ -51,5 +51,5 @@ for round in 1 2; do
   grep '^worst slack' "$out/slack.log"
   previous=("$out/spare_slack.txt" "$out/spares.txt")
 done
-cp "$out"/6_final.odb "$out"/6_final.def "$out"/6_final.v "$out"/spares.txt "$ECO_OUT_DIR"/
+cp "$out"/6_final.odb "$out"/6_final.def "$out"/6_final.v "$out"/plan.tsv "$out"/spares.txt "$ECO_OUT_DIR"/
 echo "== ECO: round $round's layout written to $ECO_OUT_DIR"

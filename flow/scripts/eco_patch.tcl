@@ -13,10 +13,6 @@ read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 set out $::env(ECO_OUT_DIR)
 
-proc is_spare {inst} {
-  return [string match spare_c* [$inst getName]]
-}
-
 proc driver_of {net} {
   if {$net eq "NULL"} {
     return "none"
@@ -34,38 +30,8 @@ proc driver_of {net} {
   return "none"
 }
 
-# Take the spares out, closing each chain round its spare flop
-foreach net [$block getNets] {
-  if {[string match spare_c* [$net getName]]} {
-    $net setDoNotTouch 0
-  }
-}
-set spare_count 0
-foreach inst [$block getInsts] {
-  if {![is_spare $inst]} {
-    continue
-  }
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set scan_in [[$inst findITerm SI] getNet]
-    set scan_out [[$inst findITerm QN] getNet]
-    foreach iterm [$scan_out getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $scan_in
-      }
-    }
-  }
-  $inst setDoNotTouch 0
-  odb::dbInst_destroy $inst
-  incr spare_count
-}
-foreach net [$block getNets] {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    $net setDoNotTouch 0
-    odb::dbNet_destroy $net
-  }
-}
-puts "ECO patch: $spare_count spare cells taken out of the scratch copy"
+# Take the spares out
+source [file join [file dirname [info script]] eco_remove_spares.tcl]
 
 # Record every base input's driver
 set base_driver [dict create]

@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $removed_fill fill and decap cells removed"
+
+# Take the spares out and give the ECO netlist the base's scan chains
+# A change that the spares cannot serve gives them up.
+source [file join [file dirname [info script]] eco_remove_spares.tcl]
+write_verilog [file join $::env(ECO_OUT_DIR) base_without_spares.v]
+exec python3 $::env(ECO_SCAN_SCRIPT) [file join $::env(ECO_OUT_DIR) base_without_spares.v] $::env(ECO_SYNTH) \
+  $::env(ECO_NETLIST) >@ stdout
 source $::env(NETLIST_UPDATE_TCL)
 
 # Delay each new scan link
@@ -160,6 +167,36 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Write the chains as they stand
+set report [open $::env(ECO_OUT_DIR)/scan_chains.txt w]
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$port getName] -> chain]} {
+    continue
+  }
+  set flops {}
+  set net [$port getNet]
+  for {set step 0} {$step < 100000} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match SDF* [[$driver getMaster] getName]]} {
+      lappend flops [$driver getName]
+      set net [[$driver findITerm SI] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set flops [lreverse $flops]
+  puts $report "chain $chain [llength $flops] scan_in\[$chain\] scan_in\[$chain\] -> [lindex $flops 0] ... [lindex $flops end] -> scan_out\[$chain\]"
+}
+close $report
 
 # Write the database and its exchange files
 write_db $::env(ECO_OUT_DIR)/6_final.odb
