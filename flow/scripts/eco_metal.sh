@@ -28,15 +28,17 @@ echo "== ECO patch: mapped onto the spares' functions"
 PATCH_SDC=$ECO_OUT_DIR/patch/patch.sdc $PATCH_SYNTH "$ECO_OUT_DIR/patch/patch.v" "$ECO_OUT_DIR/patch/patch_spare.v" \
   "$ECO_SPARE_CELLS" $PATCH_LIBS > "$ECO_OUT_DIR/patch/synth.log" 2>&1 || { tail -20 "$ECO_OUT_DIR/patch/synth.log"; exit 1; }
 
-# Lay the patch onto the spares twice
+# Lay the patch onto the spares in three rounds
 # The second round weighs each net by how far its gates missed setup in the
-# first, on the forecast's extraction.
+# first, on the forecast's extraction. The third keeps the second's spares
+# and drives each net that came out over the slew target through a spare
+# buffer.
 previous=()
-for round in 1 2; do
+for round in 1 2 3; do
   echo "== ECO round $round: spares assigned, wired and routed"
   out=$ECO_OUT_DIR/round$round
   mkdir -p "$out"
-  python3 "$scripts/eco_spare_map.py" "$ECO_OUT_DIR/patch/patch.tsv" "$ECO_OUT_DIR/patch/ports.tsv" \
+  ECO_KEEP_EARLIER=$([[ $round == 3 ]] && echo 1 || echo 0) python3 "$scripts/eco_spare_map.py" "$ECO_OUT_DIR/patch/patch.tsv" "$ECO_OUT_DIR/patch/ports.tsv" \
     "$ECO_OUT_DIR/patch/patch_spare.v" "$ECO_BASE_RESULTS/6_final.def" "$out/plan.tsv" "$out/spares.txt" "${previous[@]}"
   ECO_BASE_ODB=$ECO_BASE_RESULTS/6_final.odb ECO_PLAN=$out/plan.tsv ECO_OUT_DIR=$out \
     run_router "$scripts/handler_eco_metal.tcl" > "$out/eco.log" 2>&1 || { tail -20 "$out/eco.log"; exit 1; }
@@ -49,6 +51,7 @@ for round in 1 2; do
   ECO_LIBS=$ECO_LIBS_SS ECO_ODB=$out/6_final.odb ECO_SPEF=$out/extracted.spef ECO_SLACK=$out/spare_slack.txt \
     run_router "$scripts/eco_spare_slack.tcl" > "$out/slack.log" 2>&1 || { tail -5 "$out/slack.log"; exit 1; }
   grep '^worst slack' "$out/slack.log"
+  echo "ECO round $round: $(awk '$4 > 320' "$out/spare_slack.txt" | wc -l) spare pins on nets over 320 ps of slew"
   previous=("$out/spare_slack.txt" "$out/spares.txt")
 done
 cp "$out"/6_final.odb "$out"/6_final.def "$out"/6_final.v "$out"/plan.tsv "$out"/spares.txt "$ECO_OUT_DIR"/

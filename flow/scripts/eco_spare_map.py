@@ -19,6 +19,7 @@ STAND_INS = {
     "OAI21x1": [("OAI22x1", {"A1": "A1", "A2": "A2", "B": "B1", "~B2": "lo"})],
 }
 STAND_IN_COST = 2.0  # um, so that a spare of the same function is preferred
+SLEW_TARGET = 290.0  # ps, below sign-off's 320 ps limit at SS
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+.*?\b(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
@@ -72,20 +73,26 @@ LATE_WEIGHT = float(os.environ.get("ECO_LATE_WEIGHT", "1.5"))
 
 
 def read_lateness(slack_path, assignment_path):
-    """Return {patch gate or register: ps by which its spare missed setup} from an earlier try."""
+    """Return {patch gate or register: ps by which its spare missed setup}, {(gate, spare pin): slew in ps}
+    and {gate: spare} from an earlier try."""
     worst = {}
+    slews = {}
     for line in open(slack_path):
-        spare, pin, slack = line.split()
+        spare, pin, slack, slew = line.split()
         if slack not in ("INF", "-INF"):
             worst[spare] = min(worst.get(spare, float("inf")), float(slack))
+        slews[(spare, pin)] = float(slew)
     late = {}
+    earlier = {}
     for line in open(assignment_path):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) == 4 and fields[2] in worst:
-            late[fields[0]] = max(0.0, -worst[fields[2]])
+        if len(fields) == 4 and fields[2].startswith("spare_c"):
+            earlier[fields[0]] = fields[2]
+            if fields[2] in worst:
+                late[fields[0]] = max(0.0, -worst[fields[2]])
     if not late:
         sys.exit(f"eco_spare_map: no slack in {slack_path} for the gates of {assignment_path}")
-    return late
+    return late, slews, earlier
 
 
 def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path, slack_path=None, assignment_path=None):
@@ -135,6 +142,39 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
             gates[name] = (other, dict(pins, Y=inverted))
             gates[f"{name}_inverter"] = ("INVx2", {"A": inverted, "Y": pins["Y"]})
             print(f"eco_spare_map: {name} ({function}) becomes {other} and an inverter")
+
+    # Buffer the nets that an earlier try left over the slew target
+    # With KEEP, the gates of the earlier try keep their spares, and only
+    # these buffers are placed.
+    late, slews, earlier = read_lateness(slack_path, assignment_path) if slack_path else ({}, {}, {})
+    keep = os.environ.get("ECO_KEEP_EARLIER") == "1" and bool(earlier)
+    slow_nets = set()
+    for name, (function, pins) in list(gates.items()):
+        spare = earlier.get(name)
+        if spare is None or not keep:
+            continue
+        spare_function = function_of(places[spare][0])
+        pin_map = {}
+        for stand_in, stand_in_pins in STAND_INS.get(function, []):
+            if stand_in == spare_function:
+                pin_map = stand_in_pins
+        for pin, net in pins.items():
+            if slews.get((spare, pin_map.get(pin, pin)), 0.0) > SLEW_TARGET and net not in tie_nets:
+                slow_nets.add(net)
+    for net in sorted(slow_nets):
+        buffer = f"buffer_{net.strip('_')}"
+        if net in port_ref:
+            for name, (function, pins) in gates.items():
+                gates[name] = (function, {pin: (buffer if other == net else other) for pin, other in pins.items()})
+            gates[buffer] = ("BUFx4", {"A": net, "Y": buffer})
+        else:
+            driver = [name for name, (function, pins) in gates.items() if pins.get("Y") == net]
+            if not driver:
+                continue
+            function, pins = gates[driver[0]]
+            gates[driver[0]] = (function, dict(pins, Y=buffer))
+            gates[buffer] = ("BUFx4", {"A": buffer, "Y": net})
+        print(f"eco_spare_map: net {net} gets a spare buffer against its slew")
 
     for name in dead:
         if name not in places:
@@ -196,7 +236,6 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
     for net, names in members.items():
         for name in names:
             nets_of[name].append(net)
-    late = read_lateness(slack_path, assignment_path) if slack_path else {}
     weight = {net: 1.0 + LATE_WEIGHT * max([late.get(name, 0.0) for name in names] + [0.0]) / 100.0
               for net, names in members.items()}
     for _ in range(200):
@@ -222,7 +261,20 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
         x, y = where[name]
         return abs(places[spare][1] - x) + abs(places[spare][2] - y)
 
+    if keep:
+        for name in order:
+            spare = earlier.get(name)
+            if spare is None:
+                continue
+            function = "SDFHx1" if name in new_registers else gates[name][0]
+            spare_function = function_of(places[spare][0])
+            pins = None if spare_function == function or name in new_registers else \
+                dict(STAND_INS[function])[spare_function]
+            free[spare_function].discard(spare)
+            assigned[name] = (spare, pins)
     for name in order:
+        if name in assigned:
+            continue
         function = "SDFHx1" if name in new_registers else gates[name][0]
         best = None
         for spare_function, pins in options(function):
@@ -260,7 +312,7 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
         return sum(net_length(net) for net in nets)
 
     for _ in range(4):
-        for name in movable:
+        for name in [name for name in movable if not (keep and name in earlier)]:
             function = "SDFHx1" if name in new_registers else gates[name][0]
             for spare_function, pins in options(function):
                 for spare in sorted(free.get(spare_function, ())):
@@ -275,7 +327,7 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
                         assigned[name] = old
         for first in movable:
             for second in movable:
-                if first >= second or assigned[first][1] or assigned[second][1]:
+                if keep or first >= second or assigned[first][1] or assigned[second][1]:
                     continue
                 if places[assigned[first][0]][0] != places[assigned[second][0]][0]:
                     continue

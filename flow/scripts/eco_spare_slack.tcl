@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Write each connected spare pin's slack in ps
+# Write each connected spare pin's slack and its net's worst slew, in ps
 set stream [open $::env(ECO_SLACK) w]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match spare_c* [$inst getName]]} {
@@ -21,7 +21,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     set slack [get_property $pin slack_max]
-    puts $stream "[$inst getName] [[$iterm getMTerm] getName] $slack"
+    set slew 0
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      set slew [expr {max($slew, [get_property $other slew_max])}]
+    }
+    puts $stream "[$inst getName] [[$iterm getMTerm] getName] $slack $slew"
   }
 }
 close $stream
