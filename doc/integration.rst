@@ -14,7 +14,10 @@ Revisions
 
 Two revisions of the block are delivered. They differ only inside the
 handler's walk engine, so pins, outline, clocks, budgets and registers are
-the same, and so are the top's routed layout and netlist.
+the same, and so are the top's routed layout and netlist. The ECO revision
+is wired onto spare cells that the base already holds, so the two share
+every base layer and differ in metal and via layers only (see Spare cells
+and later changes).
 
 ================ ============================= ================================
 Revision         Host interface stepping       At the ports
@@ -109,6 +112,53 @@ ASAP7 has one extraction rule set, so the three SPEF files hold the same
 extraction.
 The uncertainties and derates are under Clocks, resets and crossings in the
 Bouar-DTU specification.
+
+Spare cells and later changes
+-----------------------------
+
+Both levels hold spare cells in clusters, as planned under Spare cells in
+the Bouar-DTU specification. Each cluster has two ``INVx2``, two ``BUFx4``,
+three ``NAND2x1``, three ``NOR2x1``, two each of ``AOI21x1`` and
+``OAI21x1``, one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and
+``XNOR2x1``, a scan flop, a spare ``TIEHIx1`` and the ``TIELOx1`` that ties
+the cluster's inputs. The count of each master is in
+``runs/dtu_handler_spares.txt`` and ``runs/dtu_top_spares.txt``.
+
+========= ======== ======== =================================
+Level     Clusters Spares   Farthest register from a cluster
+========= ======== ======== =================================
+handler   19       399      33.7 um
+top       TOP_CLUSTERS       TOP_SPARES      TOP_FARTHEST
+========= ======== ======== =================================
+
+A spare flop is a sink of an ordinary clock leaf and a link of a scan
+chain from the start, with its data input tied low, so it shifts and
+captures like any other flop.
+
+The ECO revision uses 178 of the handler's spares and leaves every cell of
+the base where it was. Its masks differ from the base's in the metal and
+via layers that the comparison of the two revisions' GDS lists, and share
+every other layer (``make masks``, see the README).
+
+To make a later change in metal only:
+
+#. Write the change as a patch to the RTL, as ``eco/zero_skip.patch`` is,
+   and list it in ``eco/apply.sh``.
+#. Run ``make eco-handler``. The stage finds the patch on a scratch copy of
+   the routed base, maps it by synthesis onto the spares' functions
+   against the base's arrival and required times, assigns each gate to a
+   free spare by wire length, routes, and assigns again, weighing each net
+   by how late its gates came out. A third round drives every net that
+   came out over the slew target through a spare buffer. The spares used
+   and left are written to ``build/eco/dtu_handler_metal/spares.txt``.
+#. Run ``make signoff-handler-eco``. Sign-off proves the ECO netlist equal
+   to the patched RTL, checks that no cell was added, removed, resized or
+   moved, and times the result.
+#. Run ``make masks`` to list the layers that differ from the base.
+
+If a function runs short near the change, or timing is not met on the
+spares, ``make eco-handler ECO_METHOD=all-layer`` makes the change with
+new cells instead. That needs a full mask set, and it gives up the spares.
 
 Placement and supplies
 ----------------------

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Assign a patch mapped onto the spares' functions to the base's spares.
 
-usage: eco_spare_map.py PATCH_TSV PORTS_TSV PATCH_V BASE_DEF PLAN_TSV REPORT [SLACK_TSV ASSIGNMENT]
+usage: eco_spare_map.py PATCH_TSV PORTS_TSV PATCH_V BASE_DEF PLAN_TSV REPORT [SLACK_TSV ASSIGNMENT]...
 """
 import os
 import re
@@ -19,7 +19,8 @@ STAND_INS = {
     "OAI21x1": [("OAI22x1", {"A1": "A1", "A2": "A2", "B": "B1", "~B2": "lo"})],
 }
 STAND_IN_COST = 2.0  # um, so that a spare of the same function is preferred
-SLEW_TARGET = 290.0  # ps, below sign-off's 320 ps limit at SS
+KEEP_SLACK = 20.0  # ps
+SLEW_TARGET = float(os.environ.get("ECO_SLEW_TARGET", "290"))  # ps, below sign-off's 320 ps limit at SS
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+.*?\b(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
@@ -84,18 +85,21 @@ def read_lateness(slack_path, assignment_path):
         slews[(spare, pin)] = float(slew)
     late = {}
     earlier = {}
+    buffered = []
     for line in open(assignment_path):
         fields = line.rstrip("\n").split("\t")
+        if len(fields) == 2 and fields[0] == "buffered":
+            buffered.append(fields[1])
         if len(fields) == 4 and fields[2].startswith("spare_c"):
             earlier[fields[0]] = fields[2]
             if fields[2] in worst:
-                late[fields[0]] = max(0.0, -worst[fields[2]])
+                late[fields[0]] = -worst[fields[2]]
     if not late:
         sys.exit(f"eco_spare_map: no slack in {slack_path} for the gates of {assignment_path}")
-    return late, slews, earlier
+    return late, slews, earlier, buffered
 
 
-def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path, slack_path=None, assignment_path=None):
+def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path, *earlier_tries):
     places = read_def(def_path)
     moves, registers, dead = read_patch(patch_path)
 
@@ -146,9 +150,39 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
     # Buffer the nets that an earlier try left over the slew target
     # With KEEP, the gates of the earlier try keep their spares, and only
     # these buffers are placed.
-    late, slews, earlier = read_lateness(slack_path, assignment_path) if slack_path else ({}, {}, {})
+    # Each gate counts as late as it was in any earlier try; the last try
+    # gives the spares to keep and the slews
+    late, slews, earlier, buffered = {}, {}, {}, []
+    for slack_path, assignment_path in zip(earlier_tries[0::2], earlier_tries[1::2]):
+        try_late, slews, earlier, buffered = read_lateness(slack_path, assignment_path)
+        for name, lateness in try_late.items():
+            late[name] = max(late.get(name, -float("inf")), lateness)
+    # Gates within KEEP_SLACK of missing setup in the last try are placed again
+    tight = {name for name, lateness in try_late.items() if -lateness < KEEP_SLACK} if earlier_tries else set()
+    late = {name: max(0.0, lateness) for name, lateness in late.items()}
     keep = os.environ.get("ECO_KEEP_EARLIER") == "1" and bool(earlier)
-    slow_nets = set()
+
+    def insert_buffer(net):
+        buffer = f"buffer_{net.strip('_')}"
+        while buffer in gates:
+            buffer += "_next"
+        if net in port_ref:
+            for name, (function, pins) in gates.items():
+                gates[name] = (function, {pin: (buffer if other == net else other) for pin, other in pins.items()})
+            gates[buffer] = ("BUFx4", {"A": net, "Y": buffer})
+        else:
+            driver = [name for name, (function, pins) in gates.items() if pins.get("Y") == net]
+            if not driver:
+                return False
+            function, pins = gates[driver[0]]
+            gates[driver[0]] = (function, dict(pins, Y=buffer))
+            gates[buffer] = ("BUFx4", {"A": buffer, "Y": net})
+        print(f"eco_spare_map: net {net} gets a spare buffer against its slew")
+        return True
+
+    # Put back the buffers of earlier rounds, then buffer what is still slow
+    slow_nets = [net for net in buffered if keep and insert_buffer(net)]
+    found = set()
     for name, (function, pins) in list(gates.items()):
         spare = earlier.get(name)
         if spare is None or not keep:
@@ -160,21 +194,8 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
                 pin_map = stand_in_pins
         for pin, net in pins.items():
             if slews.get((spare, pin_map.get(pin, pin)), 0.0) > SLEW_TARGET and net not in tie_nets:
-                slow_nets.add(net)
-    for net in sorted(slow_nets):
-        buffer = f"buffer_{net.strip('_')}"
-        if net in port_ref:
-            for name, (function, pins) in gates.items():
-                gates[name] = (function, {pin: (buffer if other == net else other) for pin, other in pins.items()})
-            gates[buffer] = ("BUFx4", {"A": net, "Y": buffer})
-        else:
-            driver = [name for name, (function, pins) in gates.items() if pins.get("Y") == net]
-            if not driver:
-                continue
-            function, pins = gates[driver[0]]
-            gates[driver[0]] = (function, dict(pins, Y=buffer))
-            gates[buffer] = ("BUFx4", {"A": buffer, "Y": net})
-        print(f"eco_spare_map: net {net} gets a spare buffer against its slew")
+                found.add(net)
+    slow_nets += [net for net in sorted(found - set(slow_nets)) if insert_buffer(net)]
 
     for name in dead:
         if name not in places:
@@ -240,8 +261,23 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
               for net, names in members.items()}
     for _ in range(200):
         for name in movable:
+            # A buffer stands halfway between its driver and its loads' middle
+            if name.startswith("buffer_"):
+                middles = []
+                for net in nets_of[name]:
+                    net_points = fixed[net] + [where[other] for other in members[net] if other != name]
+                    if net_points:
+                        middles.append((sum(x for x, _ in net_points) / len(net_points),
+                                        sum(y for _, y in net_points) / len(net_points)))
+                if middles:
+                    where[name] = (sum(x for x, _ in middles) / len(middles), sum(y for _, y in middles) / len(middles))
+                continue
+            # A new register follows its data input, which ends a cone, since
+            # its output has a whole period ahead of it
             points = []
             for net in nets_of[name]:
+                if name in new_registers and net != new_registers[name]:
+                    continue
                 count = max(1, round(weight[net]))
                 points += count * (fixed[net] + [where[other] for other in members[net] if other != name])
             if points:
@@ -261,11 +297,13 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
         x, y = where[name]
         return abs(places[spare][1] - x) + abs(places[spare][2] - y)
 
+    kept = set()
     if keep:
         for name in order:
             spare = earlier.get(name)
-            if spare is None:
+            if spare is None or name in tight:
                 continue
+            kept.add(name)
             function = "SDFHx1" if name in new_registers else gates[name][0]
             spare_function = function_of(places[spare][0])
             pins = None if spare_function == function or name in new_registers else \
@@ -312,7 +350,7 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
         return sum(net_length(net) for net in nets)
 
     for _ in range(4):
-        for name in [name for name in movable if not (keep and name in earlier)]:
+        for name in [name for name in movable if name not in kept]:
             function = "SDFHx1" if name in new_registers else gates[name][0]
             for spare_function, pins in options(function):
                 for spare in sorted(free.get(spare_function, ())):
@@ -327,7 +365,7 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
                         assigned[name] = old
         for first in movable:
             for second in movable:
-                if keep or first >= second or assigned[first][1] or assigned[second][1]:
+                if first >= second or first in kept or second in kept or assigned[first][1] or assigned[second][1]:
                     continue
                 if places[assigned[first][0]][0] != places[assigned[second][0]][0]:
                     continue
@@ -387,6 +425,7 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
     used = defaultdict(int)
     for name in movable:
         used[function_of(places[assigned[name][0]][0])] += 1
+    used["TIEHIx1"] = len({row[4] for row in plan if row[0] == "connect" and row[3] == "hi"})
     total = sum(net_length(net) for net in members)
     with open(report_path, "w") as report:
         report.write("Spares used and left by function\n\n")
@@ -397,7 +436,10 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
         stand_ins = sum(1 for name in gates if assigned[name][1])
         report.write(f"\n{len(gates)} gates and {len(new_registers)} registers on spares, {stand_ins} of the gates on a larger gate with inputs tied\n")
         report.write(f"{len(moves)} base inputs move, {len(dead)} base cells left dead\n")
-        report.write(f"Patch wire length by bounding box: {total:.1f} um\n\nAssignment\n")
+        report.write(f"Patch wire length by bounding box: {total:.1f} um\n\n")
+        for net in slow_nets:
+            report.write(f"buffered\t{net}\n")
+        report.write("\nAssignment\n")
         for name in sorted(movable):
             spare, stand_in = assigned[name]
             function = "register" if name in new_registers else gates[name][0]
@@ -407,6 +449,6 @@ def main(patch_path, ports_path, netlist_path, def_path, plan_path, report_path,
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (7, 9):
+    if len(sys.argv) < 7 or len(sys.argv) % 2 == 0:
         sys.exit(__doc__)
     main(*sys.argv[1:])

@@ -46,6 +46,43 @@ proc in_rows {x y margin} {
   return 0
 }
 
+# Cells kept from repair, which the spares must keep clear of
+# The top's kept buffers stand where their wires run straight, a climb over
+# H0 on its own M7 track. A cluster legalized onto them moved some by a
+# site, two climbs took one track, and detailed routing stalled at 11,000
+# shorts. No place within SPARE_KEEP_OUT um of such a cell takes a cluster.
+set keep_out [expr {int([expr {[info exists ::env(SPARE_KEEP_OUT)] ? $::env(SPARE_KEEP_OUT) : 0}] * $dbu)}]
+set bin [expr {int(10 * $dbu)}]
+set kept [dict create]
+if {$keep_out > 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && ![string match spare_c* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      dict lappend kept "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
+    }
+  }
+}
+proc near_kept {x y} {
+  upvar kept kept keep_out keep_out bin bin
+  if {$keep_out == 0} {
+    return 0
+  }
+  set reach [expr {$keep_out / $bin + 1}]
+  for {set i [expr {$x / $bin - $reach}]} {$i <= $x / $bin + $reach} {incr i} {
+    for {set j [expr {$y / $bin - $reach}]} {$j <= $y / $bin + $reach} {incr j} {
+      if {![dict exists $kept "$i $j"]} {
+        continue
+      }
+      foreach place [dict get $kept "$i $j"] {
+        if {abs([lindex $place 0] - $x) < $keep_out && abs([lindex $place 1] - $y) < $keep_out} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Registers and their units
 set registers {}
 foreach inst [$block getInsts] {
@@ -71,17 +108,22 @@ proc near_point {points x y distance} {
   }
   return 0
 }
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    set found ""
-    for {set radius 0} {$radius <= $pitch / 2 && $found eq ""} {incr radius $step} {
-      foreach {dx dy} [list 0 $radius 0 -$radius $radius 0 -$radius 0 $radius $radius -$radius -$radius $radius -$radius -$radius $radius] {
-        if {[in_rows [expr {$x + $dx}] [expr {$y + $dy}] $margin]} {
-          set found [list [expr {$x + $dx}] [expr {$y + $dy}]]
-          break
-        }
+proc free_place {x y radius} {
+  upvar step step margin margin
+  for {set distance 0} {$distance <= $radius} {incr distance $step} {
+    foreach {dx dy} [list 0 $distance 0 -$distance $distance 0 -$distance 0 $distance $distance \
+        -$distance -$distance $distance -$distance -$distance $distance] {
+      if {[uplevel [list in_rows [expr {$x + $dx}] [expr {$y + $dy}] $margin]] && \
+          ![uplevel [list near_kept [expr {$x + $dx}] [expr {$y + $dy}]]]} {
+        return [list [expr {$x + $dx}] [expr {$y + $dy}]]
       }
     }
+  }
+  return ""
+}
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    set found [free_place $x $y [expr {$pitch / 2}]]
     if {$found ne "" && ![near_point $points {*}$found [expr {$pitch / 2}]]} {
       lappend points [list {*}$found grid]
     }
@@ -113,7 +155,11 @@ foreach entry $::env(SPARE_DENSE) {
     set part_x [lsort -integer [lmap member $part {lindex $member 1}]]
     set part_y [lsort -integer [lmap member $part {lindex $member 2}]]
     set middle [expr {[llength $part] / 2}]
-    lappend points [list [lindex $part_x $middle] [lindex $part_y $middle] $unit]
+    set found [free_place [lindex $part_x $middle] [lindex $part_y $middle] [expr {$pitch / 2}]]
+    if {$found eq ""} {
+      utl::error FLW 964 "no free place for a spare cluster of $unit"
+    }
+    lappend points [list {*}$found $unit]
   }
 }
 
@@ -165,6 +211,14 @@ foreach point $points {
         } else {
           $iterm connect $tie_net
         }
+      }
+      # Give a spare TIEHI's output a net of its own
+      # A cell without a connected signal pin is left out of the netlist,
+      # so a later change that used it would count as an added cell.
+      if {[string match TIEHI* [$master getName]]} {
+        set high_net [odb::dbNet_create $block ${prefix}_hi]
+        [$inst findITerm H] connect $high_net
+        $high_net setDoNotTouch 1
       }
       if {!$flop} {
         $inst setDoNotTouch 1
