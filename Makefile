@@ -166,6 +166,7 @@ TOP_SDC := $(TOP_SDC_FUNC)
 include flow/flow.mk
 include flow/checks/checks.mk
 include flow/checks/walk_forms.mk
+include flow/checks/masks.mk
 include eco/eco.mk
 include eco/bench.mk
 
