@@ -53,6 +53,7 @@ foreach bterm [$block getBTerms] {
 
 # Give the ECO netlist the base's scan chains
 write_verilog [file join $out base_without_spares.v]
+set ::env(ECO_SCAN_NEW_OFF_CHAIN) 1
 exec python3 $::env(ECO_SCAN_SCRIPT) [file join $out base_without_spares.v] $::env(ECO_SYNTH) \
   [file join $out eco_scan.v] >@ stdout
 set ::env(ECO_NETLIST) [file join $out eco_scan.v]

@@ -12,6 +12,7 @@ The scan outputs are driven from the chains' last registers again. The
 netlist update then finds the chains, buffers and all, where they stand.
 """
 
+import os
 import re
 import sys
 
@@ -120,6 +121,13 @@ def main(base_path, eco_path, out_path, base_stitch=None, eco_stitch=None):
         if not neighbours:
             sys.exit(f"eco_scan_netlist: new register {name} has no scan neighbour")
         neighbour = neighbours[0]
+        # A new register that a spare flop will stand for stays off the
+        # chains, which the spare is on already
+        if os.environ.get("ECO_SCAN_NEW_OFF_CHAIN") == "1":
+            extra[name] = (base_registers[neighbour][0], ("port", "1'b0"))
+            chain_of[name] = None
+            print(f"eco_scan_netlist: new register {name} stays off the chains", flush=True)
+            continue
         extra[name] = (base_registers[neighbour][0], scan_in[neighbour])
         scan_in[neighbour] = ("reg", name)
         chain_of[name] = chain_of.get(neighbour)
