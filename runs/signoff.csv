@@ -1,18 +1,18 @@
 name,figure,value
 dtu_handler,bench_host_write_gbps,51.2
-dtu_handler,cell_area_um2,4650.51
+dtu_handler,cell_area_um2,4572.57
 dtu_handler,core_area_um2,16667.2
 dtu_handler,die_area_um2,17775.2
 dtu_handler,excepted_endpoints,1012
 dtu_handler,exceptions,8
-dtu_handler,hold_slack_ns,0.011278
+dtu_handler,hold_slack_ns,0.018451
 dtu_handler,max_delays_ns,11.25
 dtu_handler,period_ns,1.25
-dtu_handler,power_mw,22.0588
-dtu_handler,setup_slack_ns,0.046429
+dtu_handler,power_mw,22.1179
+dtu_handler,setup_slack_ns,0.051698
 dtu_handler,synth_cells,20456
-dtu_handler,timed_endpoints,29941
-dtu_handler,wire_length_um,262755
+dtu_handler,timed_endpoints,29979
+dtu_handler,wire_length_um,266758
 dtu_handler_eco,bench_host_write_gbps,51.2
 dtu_handler_eco,cell_area_um2,4661.39
 dtu_handler_eco,core_area_um2,16667.2
