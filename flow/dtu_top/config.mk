@@ -67,17 +67,21 @@ export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/top_post_detail_place.tcl
 
 # Spare cells, as the specification's Spare cells section plans them
-# The handler's kit on an 80 um grid over the hub, strips and channels, with
-# clusters of their own over ingress, distribution, the merge stages,
-# completion and the host port: about 2% of the top's synthesized cells.
-# No cluster stands within 10 um of a kept buffer, which legalization must
-# leave in line with its wire's track.
+# The handler's kit without its scan flop on an 80 um grid over the hub,
+# strips and channels, with clusters of their own over ingress,
+# distribution, the merge stages, completion and the host port: about 2% of
+# the top's synthesized cells. With a spare flop in each cluster, detailed
+# routing stalled at about 13,400 M7 shorts between the climbs over H0, and
+# the same placement routed clean without them. No cluster stands within
+# 20 um of the buffers of the climbs over H0, the leads over H7 and the
+# column branches, whose wires keep their tracks.
 export SPARE_KIT = INVx2:2 BUFx4:2 NAND2x1:3 NOR2x1:3 AOI21x1:2 OAI21x1:2 \
-  AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 SDFHx1:1 TIEHIx1:1
+  AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 TIEHIx1:1
 export SPARE_VT = R
 export SPARE_CLOCK = clk
 export SPARE_PITCH = 80
-export SPARE_KEEP_OUT = 10
+export SPARE_KEEP_OUT = 20
+export SPARE_KEEP_CELLS = hub_crossing_* u_handler0_lead_* u_handler7_lead_* dist_column*
 export SPARE_DENSE = u_ingress:3 u_dist:2 u_merge_hub:1 u_merge_col1:1 u_merge_col2:1 \
   u_merge_col3:1 u_completion:2 u_host_port:2
 

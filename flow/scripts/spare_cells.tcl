@@ -5,6 +5,10 @@
 # and tie cells keep dont_touch with their outputs open. Spare flops stay
 # free, because a dont_touch flop stops the tree builder, and the caller
 # stitches them into the chains.
+if {![info exists ::env(SPARE_KIT)] || [string trim $::env(SPARE_KIT)] eq ""} {
+  puts "Spare cells: none, since the level names no kit"
+  return
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,17 +50,26 @@ proc in_rows {x y margin} {
   return 0
 }
 
-# Cells kept from repair, which the spares must keep clear of
+# Cells whose wires run on fixed tracks, which the spares must keep clear of
 # The top's kept buffers stand where their wires run straight, a climb over
 # H0 on its own M7 track. A cluster legalized onto them moved some by a
 # site, two climbs took one track, and detailed routing stalled at 11,000
-# shorts. No place within SPARE_KEEP_OUT um of such a cell takes a cluster.
+# shorts, also with the clusters 10 um clear of them. No place within
+# SPARE_KEEP_OUT um of a cell named in SPARE_KEEP_CELLS takes a cluster.
 set keep_out [expr {int([expr {[info exists ::env(SPARE_KEEP_OUT)] ? $::env(SPARE_KEEP_OUT) : 0}] * $dbu)}]
 set bin [expr {int(10 * $dbu)}]
 set kept [dict create]
+proc kept_cell {name} {
+  foreach pattern $::env(SPARE_KEEP_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 if {$keep_out > 0} {
   foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && ![string match spare_c* [$inst getName]]} {
+    if {[kept_cell [$inst getName]]} {
       lassign [$inst getLocation] x y
       dict lappend kept "[expr {$x / $bin}] [expr {$y / $bin}]" [list $x $y]
     }
