@@ -101,7 +101,7 @@ define write_views
 	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/timing_view.tcl \
 	  > $(3)/7_view_$(corner).log 2>&1 \
 	  || { tail -20 $(3)/7_view_$(corner).log; exit 1; };)
-	@grep -h "^Timing view: wrote\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(3)/7_view_$(corner).log)
+	@grep -h "^Timing view: wrote\|^Timing view: .* reaches\|^worst slack" $(foreach corner,$(VIEW_CORNERS),$(3)/7_view_$(corner).log)
 endef
 
 .PHONY: handler-abstract

@@ -41,3 +41,28 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $results $design.lef]
 }
 puts "Timing view: wrote ${design}_${corner}.lib"
+
+# Write each clock's register count and mean latency
+# A parent counts its port budgets from the mean clock arrival over its own
+# registers and this level's, as flat timing does. The latency is given at
+# several input transitions at the clock port: at FF it grows by about
+# 0.3 ps for each ps of transition, and the top's tree reaches the clock
+# pins with 7 to 15 ps.
+source [file join [file dirname [info script]] clock_latency.tcl]
+set scene [[lindex [sta::scenes] 0] name]
+set clock_figures [open [file join $results ${design}_${corner}_clocks.txt] w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set pins [own_register_clocks $clock_name]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set table {}
+  foreach transition {0 10 20 40 80} {
+    set_input_transition $transition [get_ports $clock_name]
+    lappend table $transition [format %.3f [mean_clock_latency $pins $scene $clock_name]]
+  }
+  puts $clock_figures [list $clock_name [llength $pins] $table]
+  puts "Timing view: $clock_name reaches [llength $pins] registers, mean latency $table (ps against ps of transition)"
+}
+close $clock_figures
