@@ -17,10 +17,12 @@ FLAT_CORNERS = SS TT FF
 FLAT_DIR = $(CHECKS_OUT)/flat_timing
 FLAT_SCRIPT = $(CHECKS_REPO)/flow/checks/flat_timing.tcl
 FLAT_SUMMARY = python3 $(CHECKS_REPO)/flow/checks/flat_timing_summary.py
+# Least hold on a path from or to a top port, in ps
+FLAT_PORT_HOLD = 5
 
 # One session: $(call flat_session,MODE,CORNER,OUT,SDC,TOP_SPEF,HANDLER_SPEF)
 flat_session = CHECK_MODE=$(strip $(1)) CHECK_CORNER=$(strip $(2)) CHECK_OUT=$(strip $(3)) \
-  CHECK_SDC=$(strip $(4)) CHECK_TOP_SPEF=$(strip $(5)) CHECK_HANDLER_SPEF=$(strip $(6)) \
+  CHECK_SDC=$(strip $(4)) CHECK_TOP_SPEF=$(strip $(5)) CHECK_HANDLER_SPEF=$(strip $(6)) CHECK_PORT_HOLD=$(FLAT_PORT_HOLD) \
   CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_HANDLER_NETLIST=$(FLAT_HANDLER_NETLIST) \
   CHECK_LIBS="$(call view_libs,$(strip $(2)))" \
   $(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit -no_splash -no_init $(FLAT_SCRIPT)

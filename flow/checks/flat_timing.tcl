@@ -204,8 +204,10 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set at [lsearch -exact $words -reference_pin]
   if {$at >= 0} {
     set reference [get_full_name [lindex $words $at+1]]
+    set mean [mean_clock_arrival $clock]
     dict set results reference_$clock $reference
-    note constraints "port budgets of $clock count from $reference"
+    dict set results mean_arrival_$clock $mean
+    note constraints "port budgets of $clock count from $reference, nearest the mean arrival of [ps $mean]"
   } else {
     note constraints "port budgets of $clock count from the clock's edge"
   }
@@ -266,6 +268,27 @@ foreach {side check} {max setup min hold} {
     } else {
       pass crossing $message
     }
+  }
+}
+
+# Judge hold on the top's port paths against their own margin
+# The port budgets count from the mean arrival over all registers, which a
+# handler revision moves by about three quarters of its own shift, so these
+# paths keep a margin where the rest need only meet.
+set port_margin $::env(CHECK_PORT_HOLD)
+foreach {direction through} [list "from the inputs" [list -from [all_inputs]] "to the outputs" [list -to [all_outputs]]] {
+  set worst [worst_path min {*}$through]
+  if {$worst eq ""} {
+    note ports "no hold path $direction"
+    continue
+  }
+  lassign $worst start end slack
+  dict set results hold_[lindex $direction end]_wns $slack
+  set message "hold $direction: worst slack [ps $slack] against [ps $port_margin], $start to $end"
+  if {$slack < $port_margin} {
+    fail ports $message
+  } else {
+    pass ports $message
   }
 }
 
