@@ -1,7 +1,29 @@
 # Bouar-DTU top, layout flow
 
 # Read the functional constraints
-source $::env(DTU_CONSTRAINTS_DIR)/dtu_top.func.sdc
+# Behind the tree the core clock's port budgets count from the harder of
+# two references: the mean arrival at the top's own registers, which the
+# top's sign-off uses, and the mean over these and the handlers' registers,
+# which flat timing uses. The handlers' 54,000 registers are clocked earlier
+# than the top's 15,800, and flat timing's reference came 24 ps earlier at
+# FF (run 60), so the hold that repair left on pl_hdr[47] read 24.5 ps at
+# the top's sign-off and 0.5 ps flat. The handler's views give its register
+# count and mean latency for each corner.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source $::env(DTU_SCRIPTS_DIR)/flat_reference.tcl
+  set handler_figures {}
+  foreach handler [get_cells -filter "ref_name == dtu_handler" *] {
+    lappend handler_figures [get_full_name $handler]/clk $::env(DTU_HANDLER_VIEW_DIR)/dtu_handler_%s_clocks.txt
+  }
+  flat_reference::begin clk fast slow $handler_figures
+  try {
+    source $::env(DTU_CONSTRAINTS_DIR)/dtu_top.func.sdc
+  } finally {
+    flat_reference::end
+  }
+} else {
+  source $::env(DTU_CONSTRAINTS_DIR)/dtu_top.func.sdc
+}
 
 # Free the test ports
 # Sign-off holds scan_en and test_mode by case analysis in each mode. The

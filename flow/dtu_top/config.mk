@@ -15,6 +15,7 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
 export DTU_CONSTRAINTS_DIR = $(FLOW_DIR)/constraints
 export DTU_SDC_FILE = $(FLOW_DIR)/constraints/dtu_top.flow.sdc
+export DTU_SCRIPTS_DIR = $(SCRIPT_DIR)
 
 # Handler views
 # The handler flow's own abstract and slow view are taken once both exist.
@@ -24,6 +25,7 @@ export DTU_SDC_FILE = $(FLOW_DIR)/constraints/dtu_top.flow.sdc
 HANDLER_BASE = $(BUILD_ROOT)/dtu_handler/results/asap7/dtu_handler/base
 HANDLER_VIEWS = $(wildcard $(HANDLER_BASE)/dtu_handler.lef $(HANDLER_BASE)/dtu_handler_slow.lib)
 HANDLER_VIEW_DIR ?= $(if $(word 2,$(HANDLER_VIEWS)),$(HANDLER_BASE),$(BUILD_ROOT)/top_pd)
+export DTU_HANDLER_VIEW_DIR = $(HANDLER_VIEW_DIR)
 export ADDITIONAL_LEFS = $(HANDLER_VIEW_DIR)/dtu_handler.lef
 export ADDITIONAL_LIBS = $(HANDLER_VIEW_DIR)/dtu_handler_slow.lib
 export ADDITIONAL_GDS = $(firstword $(wildcard $(HANDLER_VIEW_DIR)/dtu_handler.gds $(HANDLER_VIEW_DIR)/6_final.gds))
