@@ -17,3 +17,10 @@ proc eco_round_close {verdict} {
     end_trial -undo
   }
 }
+
+# Options of the hold repair
+# laypnr's hold repair also pads ends that meet the margin narrowly, for
+# coupling and variation that sign-off does not time (RSZ-9495). In run 63
+# that put 3,927 and 640 buffers on ends already above the margin in the
+# second and third rounds. -hold_missed_only keeps it to the ends that miss.
+set ::eco_hold_options {-hold_missed_only}
