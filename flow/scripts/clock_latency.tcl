@@ -23,14 +23,20 @@ proc own_register_clocks {clock} {
   return $pins
 }
 
-# Clock latency at a pin in one scene, midway between early and late
-proc clock_latency {pin scene clock} {
+# Early and late clock arrival at a pin in one scene
+proc clock_arrivals {pin scene clock} {
   with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
   set head "([get_name [get_clocks $clock]] ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
     error "no rising $clock arrival at [get_full_name $pin] in scene $scene"
   }
+  return [list $early $late]
+}
+
+# Clock latency at a pin in one scene, midway between early and late
+proc clock_latency {pin scene clock} {
+  lassign [clock_arrivals $pin $scene $clock] early late
   return [expr {($early + $late) / 2.0}]
 }
 

@@ -7,8 +7,7 @@ namespace eval flat_reference {
   variable hold_scene ""
   variable setup_scene ""
   variable flat_mean {}
-  variable shifts {}
-  variable applied {}
+  variable noted {}
 }
 
 # Mean latency of a block's registers at a given transition on its clock pin
@@ -67,32 +66,29 @@ proc flat_reference::measure {} {
   }
 }
 
-# Shift of the flat mean from a reference pin's latency, by scene
-proc flat_reference::shift {reference} {
+# Offset of a reference for one side of a budget
+# The register that flat timing counts from has the flat mean as its
+# latency, and is clocked through the reference pin given here, a block's
+# clock pin or a register of this level. The check reads the reference's
+# early arrival for an input's hold and an output's setup and the late one
+# for the others, so the part beyond the pin carries the same derate.
+proc flat_reference::offset {reference command side} {
   variable clock
   variable flat_mean
-  variable shifts
-  set name [get_full_name $reference]
-  if {![dict exists $shifts $name]} {
-    if {![dict size $flat_mean]} {
-      measure
-    }
-    foreach scene [dict keys $flat_mean] {
-      dict set shifts $name $scene [expr {[dict get $flat_mean $scene] - [clock_latency $reference $scene $clock]}]
-    }
-  }
-  dict get $shifts $name
-}
-
-# Port delay with the offset of the harder reference
-# An input's hold and an output's setup get harder with an earlier
-# reference, an input's setup and an output's hold with a later one. Hold
-# counts the shift at the hold scene, setup at the setup scene.
-proc flat_reference::delay {command words} {
-  variable clock
   variable hold_scene
   variable setup_scene
-  variable applied
+  set scene [expr {$side eq "-min" ? $hold_scene : $setup_scene}]
+  lassign [clock_arrivals $reference $scene $clock] early late
+  set latency [expr {($early + $late) / 2.0}]
+  set arrival [expr {($command eq "set_input_delay") == ($side eq "-min") ? $early : $late}]
+  set shift [expr {$arrival / $latency * ([dict get $flat_mean $scene] - $latency)}]
+  expr {$command eq "set_input_delay" ? $shift : -$shift}
+}
+
+# Pass a port delay through and note it if it counts from a reference pin
+proc flat_reference::delay {command words} {
+  variable clock
+  variable noted
   set delay_clock ""
   set reference ""
   set side ""
@@ -104,7 +100,8 @@ proc flat_reference::delay {command words} {
         set delay_clock [lindex $words [incr at]]
       }
       -reference_pin {
-        set reference [lindex $words [incr at]]
+        set reference_at [incr at]
+        set reference [lindex $words $at]
       }
       -min - -max {
         set side $word
@@ -120,22 +117,12 @@ proc flat_reference::delay {command words} {
     if {$side eq ""} {
       error "flat reference: give $command -min and -max apart for $clock"
     }
-    set shift [shift $reference]
-    set hold [dict get $shift $hold_scene]
-    set setup [dict get $shift $setup_scene]
-    switch -- $command$side {
-      set_input_delay-min { set offset [expr {min(0.0, $hold)}] }
-      set_input_delay-max { set offset [expr {max(0.0, $setup)}] }
-      set_output_delay-min { set offset [expr {-max(0.0, $hold)}] }
-      set_output_delay-max { set offset [expr {-min(0.0, $setup)}] }
-    }
-    lset words $value_at [expr {[lindex $words $value_at] + $offset}]
-    dict set applied "$command $side" $offset
+    lappend noted [list $command $side $words $value_at $reference_at]
   }
   ::flat_reference::$command {*}$words
 }
 
-# Offset the clock's referenced port delays until end is called
+# Note the clock's referenced port delays until end is called
 # figures is a list of block clock pins and, for each, a file name pattern
 # with %s for the scene, of the block view's clock figures.
 proc flat_reference::begin {clock_name hold setup block_figures} {
@@ -144,8 +131,7 @@ proc flat_reference::begin {clock_name hold setup block_figures} {
   variable setup_scene $setup
   variable figures {}
   variable flat_mean {}
-  variable shifts {}
-  variable applied {}
+  variable noted {}
   foreach {pin_name pattern} $block_figures {
     lappend figures $pin_name [dict create pattern $pattern]
   }
@@ -155,13 +141,51 @@ proc flat_reference::begin {clock_name hold setup block_figures} {
   }
 }
 
+# Add the flat reference's budgets beside the noted ones
+# Each noted budget gets one more for its own reference pin, offset to the
+# flat mean, and each setup budget one for every block's clock pin too, and
+# the hardest holds. Flat timing takes the register nearest the flat mean,
+# which is mostly inside a block, and credits the paths from and to the
+# ports with the clock reconvergence of that register's branch. With a
+# register of the top as the only reference the flow credited them up to
+# 17 ps more, and ck_credit came out 2.4 ps short of setup flat at SS
+# (run 64). The hold budgets keep the top's register, because the part of
+# the flat reference inside a block is a fixed offset and the flow times
+# both corners with one set of budgets: taken at FF, it read the inputs'
+# hold at SS some 80 ps worse than flat timing.
 proc flat_reference::end {} {
-  variable applied
+  variable noted
+  variable figures
   foreach command {set_input_delay set_output_delay} {
     rename ::$command {}
     rename ::flat_reference::$command ::$command
   }
-  dict for {delay offset} $applied {
-    puts [format "Flat reference: %s offset %+.2f ps" $delay $offset]
+  if {![llength $noted]} {
+    return
+  }
+  measure
+  set block_pins {}
+  foreach {pin_name block} $figures {
+    lappend block_pins $pin_name
+  }
+  set offsets {}
+  foreach entry $noted {
+    lassign $entry command side words value_at reference_at
+    set references [list own]
+    if {$side eq "-max"} {
+      lappend references {*}$block_pins
+    }
+    foreach reference $references {
+      set pin [expr {$reference eq "own" ? [lindex $words $reference_at] : [get_pins $reference]}]
+      set offset [offset $pin $command $side]
+      set added [lreplace $words $reference_at $reference_at $pin]
+      lset added $value_at [expr {[lindex $words $value_at] + $offset}]
+      $command -add_delay {*}$added
+      dict lappend offsets "$command $side" $offset
+    }
+  }
+  dict for {delay values} $offsets {
+    puts [format "Flat reference: %s offsets %+.2f to %+.2f ps" $delay \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
