@@ -304,7 +304,9 @@ File                     Change                               Read by
 ``dtu_handler.flow.sdc`` ``scan_en`` and ``test_mode`` free   layout flow
 ``dtu_handler.walk.sdc`` walk step bounded to 1130 ps         synthesis, layout flow
 ``dtu_top.flow.sdc``     ``scan_en`` and ``test_mode`` free;  top's layout flow
-                         ``rst_n`` to outputs 1875 ps
+                         ``rst_n`` to outputs 1875 ps;
+                         ``clk`` budgets from the harder of
+                         two references
 ======================== ==================================== =====================
 
 The case analysis on ``scan_en`` and ``test_mode`` is removed so that the
@@ -338,9 +340,63 @@ in the same way, so that hold is repaired on the shift paths of the top's
 chains 16 to 19 too. With ``test_mode`` free, ``rst_n`` reaches the four
 handshake outputs through the reset synchronizers' bypass, and that way
 gets 1875 ps (see Resets and crossings). It changes no limit of the
-functional or shift file, which sign-off reads. The margins that make up
-for the router's own extraction are set in the flow's ECO stage, from the
-comparison below.
+functional or shift file, which sign-off reads. The margins of the flow's
+ECO stage are set from the comparison below.
+
+Once the tree is built, ``dtu_top.flow.sdc`` also moves the ``clk`` port
+budgets, because the top is timed against two references. Sign-off of the
+top alone reads the handlers as macros, so ``at_mean_arrival clk`` takes
+the mean over the top's own 14,044 registers. Flat timing reads the
+handlers' netlists, so the mean also counts their 54,216 registers, which
+are clocked earlier than the top's. On the release 1.0 route with today's
+handler the flat mean came 39.6 ps earlier at FF (451.5 ps against
+491.1 ps). An input's hold counts from the clock's arrival at the
+reference, so the top's hold repair, aiming at the top's own reference,
+left ``pl_hdr[47]`` with 24.5 ps of hold at the release's sign-off and
+0.5 ps flat, and with today's handler -10.3 ps flat. An output's setup is
+hurt the same way, and an input's setup and an output's hold by a later
+reference.
+
+The handler's view step therefore writes, for each corner, the number of
+its registers and their mean clock latency against the transition at its
+``clk`` pin (``dtu_handler_CORNER_clocks.txt``). The latency grows by
+about 0.3 ps for each ps of transition, and the top's tree reaches the
+handlers' pins with 7 to 15 ps. From these figures, the top's own
+registers and the arrival and transition at each ``u_handlerN/clk``, the
+flow works out the flat mean in each corner, and adds budgets beside each
+``clk`` budget that has a reference pin (``flow/scripts/flat_reference.tcl``):
+
+=============== ======================================= ===========
+Budget          Added reference pins                    Corner
+=============== ======================================= ===========
+``-min``        the top's register                      fast
+``-max``        the top's register, each handler's      slow
+                ``clk`` pin
+=============== ======================================= ===========
+
+Each added budget is offset so that its reference reaches the flat mean,
+and the part beyond the pin carries the derate of the arrival that the
+check reads. The budgets are added with ``-add_delay``, so the hardest one
+holds, and sign-off's own budget still binds where the top's reference is
+the harder one (an input's setup, an output's hold). Flat timing mostly
+takes a register inside a handler as its reference, and credits the paths
+to the ports with the clock reconvergence of that handler's branch, which
+is up to 17 ps less than a register of the top gets (``ck_credit`` in
+run 64). A handler's pin as reference gives the flow the same credit. The
+hold budgets keep the top's register, because the flow times both corners
+with one set of budgets, and the part beyond a handler's pin is a fixed
+offset: taken at FF, it read the inputs' hold at SS some 80 ps worse than
+flat timing.
+
+Hold is decided at the fast corner and setup at the slow one, and each
+side takes that corner's offset. Flat hold on the port inputs was 14 ps
+better at TT and 35 ps better at SS than at FF on the same route, so the
+fast corner's offset serves the other two. The derived flat mean came
+within 0.4 ps of flat timing's at FF and 1.9 ps at SS. A handler revision
+that moves its registers' mean latency by 5 ps moves the flat mean by
+4 ps, which the ECO stage's hold margin covers (see Flow against
+sign-off), and flat timing asks the top's port paths for 5 ps of hold
+(``FLAT_PORT_HOLD``).
 
 Flow against sign-off
 ---------------------
@@ -408,11 +464,14 @@ to 47.7 ps better on run 60, on the column branches that climb over H3 to
 H6 and on the register reads, and the merge stages' hold ends up to 24 ps
 better, because the top's registers are clocked some 280 ps after the
 handler pins that feed them and the router reads every stage of the
-deeper branch a little faster. The top's ECO stage still repairs against
-the router's extraction, with the margins that the flow settings give
-(25 ps of setup in place of the late net derate and the crossings' 60 ps,
-30 ps of hold, a fifth of the slew limit kept free, lead buffers below
-the slowest branches). The margins do not bound the router's error on
-every end, so a layout is judged by the forecast, not by the ECO's own
-report: on run 60 the ECO reported +30.1 ps of setup and +7.8 ps of
-hold, and the forecast and sign-off +15.1 and +6.1 ps.
+deeper branch a little faster. Margins on the router's extraction (25 ps
+of setup and 30 ps of hold in run 60) did not bound that error on every
+end, so the top's ECO stage now repairs on the forecast itself. It writes
+the routed design out, extracts it as above, reads the SPEF back for both
+corners and repairs setup, hold and limits where the forecast finds them
+short of their margins. The changes are routed and extracted again, up to
+four rounds, and a round that did not gain is undone. The margins (5 ps of
+setup, 10 ps of hold, 5% of the slew limit) are derived in the top's flow
+settings. The routed database comes without parasitics, so the stage reads
+its constraints again once the first extraction is in. Otherwise the
+reference registers and the flat mean would be taken on bare wires.

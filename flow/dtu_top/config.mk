@@ -117,28 +117,25 @@ export FASTROUTE_TCL = $(SCRIPT_DIR)/top_fastroute.tcl
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # Timing ECO
-# Setup, hold and limits are repaired once more on the routed top, against
-# the router's extraction, before the fillers go in (top_eco.tcl). The
-# margins come from the comparison of the flow's timing with sign-off's on
-# the signed-off layout of run 55 (Flow against sign-off, in the
-# constraints document). The router reads long wires lighter than sign-off's
-# extraction does:
-# - Setup aims 25 ps above zero. On sign-off's 200 worst setup ends the
-#   router's extraction read up to 23.8 ps more slack than sign-off, on the
-#   distribution's branches to H6 and the register reads. This margin takes
-#   the place of the 15% late net derate and the 60 ps tighter crossing
-#   bounds that runs 46 to 55 used.
-# - Hold aims 30 ps above the constraints' uncertainty. The router reads
-#   the clock tree's wires lighter too, and the top's registers are clocked
-#   about 280 ps after the handler pins that feed many of them, so their
-#   hold reads better in the flow than at sign-off by a share of that
-#   depth. Repaired to 10 ps (run 57) and to 20 ps (run 59), the merge
-#   stages' skid and output registers read 9 to 13 ps and 19 to 25 ps
-#   better in the flow than on sign-off's extraction, where they kept
-#   1.1 ps.
-# - The repair of limits keeps 20% of the slew limit free, as the placement
-#   stage's does. On the 200 slowest handler pins the router read the slew
-#   at 0.66 to 1.0 times sign-off's, 0.74 in the median.
+# Setup, hold and limits are repaired once more on the routed top before
+# the fillers go in (top_eco.tcl), on the forecast's parasitics: each round
+# extracts the routed design with the open extractor in sign-off's setting
+# and reads it back. On sign-off's 200 worst ends of the release 1.0 route
+# the forecast read setup at most 1.9 ps and hold at most 0.1 ps better
+# than sign-off, where the router's own extraction read them up to 49.0 and
+# 25.3 ps better (Flow against sign-off, in the constraints document). The
+# margins cover only what the forecast does not:
+# - Setup aims 5 ps above zero, over the forecast's 1.9 ps. The nets that a
+#   round changes are timed without their wires until the next round's
+#   extraction, which read them 7.8 to 15.2 ps slower than the repair had
+#   (run 63). Rounds then go on, and a round that lost is undone.
+# - Hold aims 10 ps above the constraints' uncertainty. Flat timing asks
+#   5 ps of hold on the top's port paths, the flow's flat mean was 0.4 ps
+#   off flat timing's at FF, and a handler revision that moves its
+#   registers' mean latency by 5 ps moves the flat mean by 4 ps.
+# - The repair of limits keeps 5% of the slew limit free. On the release
+#   1.0 route the forecast read the slowest handler pin at 309.46 ps and
+#   sign-off at 309.44 ps, 3.2% under its limit.
 # - Kept wires that reach a load at over 200 ps on the router's extraction
 #   are freed for the repair, and a column branch that reaches a handler's
 #   pin at over 200 ps gets a buffer of its own right below that pin: the
@@ -147,7 +144,7 @@ export DETAILED_ROUTE_END_ITERATION = 10
 export PRE_FILLCELL_TCL = $(SCRIPT_DIR)/top_eco.tcl
 export ECO_FREE_SLEW = 200
 export ECO_LEAD_SLEW = 200
-export ECO_SETUP_MARGIN = 25
-export ECO_HOLD_MARGIN = 30
-export ECO_SLEW_MARGIN = 20
-export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 5
+export ECO_ROUNDS = 4

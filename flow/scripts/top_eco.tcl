@@ -4,19 +4,21 @@
 # detours round the congested hub and strips, and the distribution's long
 # wires to the far handlers came out up to 140 ps slower than estimated
 # (run 41: -106.3 ps at u_handler6/pkt_data[32] after routing, +34.9 ps on
-# estimates after the tree). This stage reads the routed database, and the
-# router's repair hook extracts its wires and repairs setup, hold, slew and
-# capacitance against them, routing each round's changes again and keeping
-# a round only if it gained. The route stage's database stays as it was, so
-# the stage restarts from it.
+# estimates after the tree). This stage repairs setup, hold, slew and
+# capacitance on the routed database against the forecast's parasitics: the
+# design is written out and extracted by the open extractor in sign-off's
+# setting, as make top-routed-timing does, and read back. The router's own
+# extraction had read run 60's column branches to u_handler6 up to 47.7 ps
+# better in setup than sign-off. Each round repairs, routes its changes,
+# and extracts again, and a round that did not gain is taken back. The
+# route stage's database stays as it was, so the stage restarts from it.
 
 set eco_start [clock seconds]
 
-# Time with the built tree and the port budgets counted from it
-# The constraints count the port budgets from the registers' mean arrival
-# only once the tree is declared built.
+# Time with the built tree
+# The stage's constraints, written after the tree, serve until the first
+# extraction, when the flow's constraints are read again.
 set ::clock_tree_built 1
-source $::env(DTU_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 puts "ECO: before repair, on the router's estimate"
@@ -137,9 +139,98 @@ if {[llength $leads] > 0} {
 puts "ECO: [llength $leads] column branches led into their pins"
 
 source [file join [file dirname [info script]] top_kept_nets.tcl]
-source $::env(ROUTED_REPAIR_TCL)
+source $::env(ROUTED_ROUND_TCL)
 
-puts "ECO: after repair"
+# Extract the routed design as the forecast does
+# The file written for one round is read for both corners, since the kit
+# has one set of RC rules.
+proc eco_extract {} {
+  set stem [file join $::env(RESULTS_DIR) eco_forecast]
+  set start [clock seconds]
+  write_def $stem.def
+  exec env "RC_LEFS=$::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)" RC_DEF=$stem.def RC_SPEF=$stem.spef \
+    PLATFORM_DIR=$::env(PLATFORM_DIR) RCX_RULES=$::env(RCX_RULES) \
+    openroad -exit -no_splash -no_init -threads 1 $::env(DTU_SCRIPTS_DIR)/extract_rc.tcl > $stem.log 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $stem.spef
+  }
+  file delete $stem.def
+  puts "ECO: extracted in [expr {[clock seconds] - $start}] s"
+}
+
+# Time a round on the forecast
+proc eco_figures {round} {
+  set figures [dict create \
+    setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+    limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  dict set figures short [expr {max(0.0, $::env(ECO_SETUP_MARGIN) - [dict get $figures setup]) \
+    + max(0.0, $::env(ECO_HOLD_MARGIN) - [dict get $figures hold])}]
+  puts [format "ECO: round %d on the forecast, setup %.2f ps, hold %.2f ps, %d pins over limits, %.2f ps short of the margins" \
+    $round [dict get $figures setup] [dict get $figures hold] [dict get $figures limits] [dict get $figures short]]
+  return $figures
+}
+
+eco_extract
+
+# Read the constraints once the wires have parasitics
+# The routed database comes without parasitics. Read on bare wires, the
+# constraints took their reference registers and the flat mean from the
+# cells alone: in run 63 the flat mean read 269.4 ps at FF, against
+# 451.6 ps in flat timing, and the inputs' hold budgets kept no offset.
+# They stay as read here for every round, so that rounds are compared on
+# one set of budgets.
+source $::env(DTU_SDC_FILE)
+set_propagated_clock [all_clocks]
+set figures [eco_figures 0]
+
+# Repair round by round
+# A round is kept if it leaves fewer pins over their limits without falling
+# further short of the margins, or falls less short, by 0.1 ps or onto the
+# margins, without more pins over their limits.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {[dict get $figures short] == 0 && [dict get $figures limits] == 0} {
+    puts "ECO: margins met and limits clean after [expr {$round - 1}] rounds"
+    break
+  }
+  eco_round_open
+  global_route -start_incremental
+
+  # Repair only what the forecast finds short
+  # Each repair also changes ends that meet their margin, and the nets it
+  # changes are timed without their wires until the next extraction: in
+  # run 63 the repair of limits, run with no pin over its limit, rebuffered
+  # 91 nets in the second round, and setup on the forecast came out 15.2 ps
+  # below what the repair had read.
+  if {[dict get $figures limits] > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
+  if {[dict get $figures setup] < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if {[dict get $figures hold] < $::env(ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::eco_hold_options
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  eco_extract
+  set after [eco_figures $round]
+  set fewer [expr {[dict get $after limits] < [dict get $figures limits]}]
+  set no_more [expr {[dict get $after limits] <= [dict get $figures limits]}]
+  set shorter [expr {[dict get $after short] < [dict get $figures short]
+    && ([dict get $after short] == 0 || [dict get $after short] < [dict get $figures short] - 0.1)}]
+  set no_further [expr {[dict get $after short] <= [dict get $figures short]}]
+  if {($fewer && $no_further) || ($no_more && $shorter)} {
+    eco_round_close keep
+    set figures $after
+  } else {
+    eco_round_close undo
+    puts "ECO: round $round taken back"
+    break
+  }
+}
+
+puts "ECO: after repair, on the forecast"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
