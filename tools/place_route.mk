@@ -19,14 +19,10 @@ export HANDLER_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 
 export TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50 \
   -distance_between_buffers 100 -root_buf BUFx24_ASAP7_75t_R
 
-# Timing repair on a routed database
-# The top's ECO stage calls this hook after reading its constraints.
-ROUTER_HOOK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-export ROUTED_REPAIR_TCL ?= $(ROUTER_HOOK_DIR)/routed_repair.tcl
-
 # Rounds of repair on a routed database
 # The top's ECO stage opens each round with this hook, and undoes a round
 # that lost.
+ROUTER_HOOK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export ROUTED_ROUND_TCL ?= $(ROUTER_HOOK_DIR)/routed_round.tcl
 
 # Greatest lengths of the top's kept nets
