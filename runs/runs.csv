@@ -50,3 +50,7 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 59,dtu_top,39332,run 57 with 60 global-route rounds; crossings' outer wires off M2; ECO hold 20 ps,final,,0,17.5,0,0,,,,
 60,dtu_top,39332,run 59's route with ECO hold 30 ps,final,21.9,0,7.8,0,0,,,15.2,6.1
 61,dtu_handler,20394,ECO on run 21: zero-length skip (101 cells changed) with the new register on its nearest register's ungated leaf,eco,40.1,0,,,0,4661,29094,46.4,10.9
+62,dtu_top,39332,spare cells at the top on today's handler; detailed routing held at about 10 900 markers (M7 shorts over H0) and was ended from outside in its fourth iteration,route,,,,4,10902,,,,
+63,dtu_top,39332,run 60's route with today's handler views; ECO on the forecast's parasitics in four rounds (the last undone) with the constraints read on bare wires,eco,2.4,0,12.6,,0,156722,,2.4,12.6
+64,dtu_top,39332,run 63 with the constraints read after the first extraction; repairs only where the forecast falls short; hold repair without padding,eco,15.0,0,10.0,,0,155568,,15.6,10.1
+65,dtu_top,39332,run 64 with the handlers' clock pins as setup references beside the top's; flat timing met in all six sessions,eco,15.2,0,10.2,,0,155564,,16.3,10.3
