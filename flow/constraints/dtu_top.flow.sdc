@@ -1,14 +1,13 @@
 # Bouar-DTU top, layout flow
 
 # Read the functional constraints
-# Behind the tree the core clock's port budgets count from the harder of
-# two references: the mean arrival at the top's own registers, which the
-# top's sign-off uses, and the mean over these and the handlers' registers,
-# which flat timing uses. The handlers' 54,000 registers are clocked earlier
-# than the top's 15,800, and flat timing's reference came 24 ps earlier at
-# FF (run 60), so the hold that repair left on pl_hdr[47] read 24.5 ps at
-# the top's sign-off and 0.5 ps flat. The handler's views give its register
-# count and mean latency for each corner.
+# Behind the tree the flow adds, beside each core clock budget, budgets that
+# count from the mean arrival over the top's and the handlers' registers, as
+# flat timing does, and the harder one holds. The handlers' 54,000
+# registers are clocked earlier than the top's 14,000, and flat timing's
+# reference came 24 ps earlier at FF (run 60), so the hold that repair left
+# on pl_hdr[47] read 24.5 ps at the top's sign-off and 0.5 ps flat. The
+# handler's views give its register count and mean latency for each corner.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   source $::env(DTU_SCRIPTS_DIR)/flat_reference.tcl
   set handler_figures {}
