@@ -343,7 +343,7 @@ gets 1875 ps (see Resets and crossings). It changes no limit of the
 functional or shift file, which sign-off reads. The margins of the flow's
 ECO stage are set from the comparison below.
 
-Once the tree is built, ``dtu_top.flow.sdc`` also moves the ``clk`` port
+Once the tree is built, ``dtu_top.flow.sdc`` also adds to the ``clk`` port
 budgets, because the top is timed against two references. Sign-off of the
 top alone reads the handlers as macros, so ``at_mean_arrival clk`` takes
 the mean over the top's own 14,044 registers. Flat timing reads the
