@@ -1,7 +1,28 @@
 # Bouar-DTU top, layout flow
 
 # Read the functional constraints
-source $::env(DTU_CONSTRAINTS_DIR)/dtu_top.func.sdc
+# Behind the tree the flow adds, beside each core clock budget, budgets that
+# count from the mean arrival over the top's and the handlers' registers, as
+# flat timing does, and the harder one holds. The handlers' 54,000
+# registers are clocked earlier than the top's 14,000, and flat timing's
+# reference came 24 ps earlier at FF (run 60), so the hold that repair left
+# on pl_hdr[47] read 24.5 ps at the top's sign-off and 0.5 ps flat. The
+# handler's views give its register count and mean latency for each corner.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source $::env(DTU_SCRIPTS_DIR)/flat_reference.tcl
+  set handler_figures {}
+  foreach handler [get_cells -filter "ref_name == dtu_handler" *] {
+    lappend handler_figures [get_full_name $handler]/clk $::env(DTU_HANDLER_VIEW_DIR)/dtu_handler_%s_clocks.txt
+  }
+  flat_reference::begin clk fast slow $handler_figures
+  try {
+    source $::env(DTU_CONSTRAINTS_DIR)/dtu_top.func.sdc
+  } finally {
+    flat_reference::end
+  }
+} else {
+  source $::env(DTU_CONSTRAINTS_DIR)/dtu_top.func.sdc
+}
 
 # Free the test ports
 # Sign-off holds scan_en and test_mode by case analysis in each mode. The
