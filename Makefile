@@ -54,14 +54,14 @@ TOP_SYNTH := $(BUILD_DIR)/dtu_top/synth
 TOP_MACRO_LIBS =
 TOP_BLACKBOXES = dtu_handler
 
-$(HANDLER_SYNTH)/dtu_handler.v: $(HANDLER_RTL) $(CONSTRAINTS) tools/synth.tcl | libs
+$(HANDLER_SYNTH)/dtu_handler.v: $(HANDLER_RTL) $(HANDLER_SDC_SYNTH) tools/synth.tcl | libs
 	@echo "== dtu_handler: synthesis"
 	@mkdir -p $(@D)
 	$(call synthesize,dtu_handler,$(@D),"$(HANDLER_SDC_SYNTH)",$(HANDLER_RTL),$(SS_CELL_LIBS),$(SS_MACRO_LIBS),) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/counts.txt
 
-$(TOP_SYNTH)/dtu_top.v: $(TOP_RTL) $(CONSTRAINTS) tools/synth.tcl $(TOP_MACRO_LIBS) | libs
+$(TOP_SYNTH)/dtu_top.v: $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(TOP_MACRO_LIBS) | libs
 	@echo "== dtu_top: synthesis$(if $(TOP_BLACKBOXES), with the handlers as black boxes)"
 	@mkdir -p $(@D)
 	$(call synthesize,dtu_top,$(@D),$(TOP_SDC_FUNC),$(TOP_RTL),$(SS_CELL_LIBS),$(TOP_MACRO_LIBS),$(TOP_BLACKBOXES)) > $(@D)/synth.log 2>&1 \

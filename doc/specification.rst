@@ -658,7 +658,7 @@ Cell (RVT)                 Count Use
 ``AOI22x1``, ``OAI22x1``   1, 1  two-input multiplexing
 ``XOR2x1``, ``XNOR2x1``    1, 1  compares and counters
 ``SDFHx1``                 1     a register, already on a clock leaf and a
-                                 scan chain
+                                 scan chain (handler only)
 ``TIEHIx1``                1     a constant 1 for the change
 ``TIELOx1``                1     ties every input of the cluster
 ========================== ===== ==========================================
@@ -689,7 +689,7 @@ Level     Grid pitch Clusters     Units with clusters of their own              
 ========= ========== ============ ================================================ ====================
 handler   33 um      13 + 6       walk engine (3), write split (1), request path   34 um
                                   (2)
-top       80 um      29 + 13      ingress (3), distribution (2), merge stages (1   see runs
+top       80 um      28 + 13      ingress (3), distribution (2), merge stages (1   TOP_FARTHEST
                                   each), completion (2), host port (2)
 ========= ========== ============ ================================================ ====================
 
@@ -697,8 +697,17 @@ A unit's own clusters stand at the medians of equal groups of its
 registers, taken along the longer side of their spread. A grid point over a
 macro moves to the nearest row within half a pitch, which places clusters
 in the channels and strips of the top, and is dropped where none is free.
+At the top no cluster stands within 20 um of the buffers of the climbs over
+H0, the leads over H7 and the column branches, whose wires keep their
+tracks, so the strip below H0 has its clusters near its south edge.
 The last column gives the largest distance from a register to the nearest
 cluster after placement, and every cluster holds every function.
+
+The top's clusters hold no scan flop. With one in each cluster, detailed
+routing of the top stalled at about 13,400 shorts between the climbs over
+H0, and the same placement with the flops left out routed clean. The cause
+was not traced further, so a later change at the top that needs a register
+cannot be made in metal alone.
 
 The spares are inserted after global placement and legalized with the
 rest. Gates and tie cells are kept from repair, with their outputs open.

@@ -14,20 +14,19 @@ dtu_handler,synth_cells,20456
 dtu_handler,timed_endpoints,29979
 dtu_handler,wire_length_um,266758
 dtu_handler_eco,bench_host_write_gbps,51.2
-dtu_handler_eco,cell_area_um2,4661.39
+dtu_handler_eco,cell_area_um2,4572.57
 dtu_handler_eco,core_area_um2,16667.2
 dtu_handler_eco,die_area_um2,17775.2
-dtu_handler_eco,eco_cells_changed,101
 dtu_handler_eco,excepted_endpoints,1012
 dtu_handler_eco,exceptions,8
-dtu_handler_eco,hold_slack_ns,0.010885
+dtu_handler_eco,hold_slack_ns,0.018452
 dtu_handler_eco,max_delays_ns,11.25
 dtu_handler_eco,period_ns,1.25
-dtu_handler_eco,power_mw,22.0617
-dtu_handler_eco,setup_slack_ns,0.046351
+dtu_handler_eco,power_mw,22.125
+dtu_handler_eco,setup_slack_ns,0.035673
 dtu_handler_eco,synth_cells,20390
-dtu_handler_eco,timed_endpoints,29945
-dtu_handler_eco,wire_length_um,263680
+dtu_handler_eco,timed_endpoints,29981
+dtu_handler_eco,wire_length_um,274741
 dtu_top,bench_host_write_gbps,51.2
 dtu_top,cell_area_um2,13070.1
 dtu_top,core_area_um2,298223
