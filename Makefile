@@ -126,7 +126,8 @@ signoff:
 signoff-base: signoff-top top-abstract top-scan-shift top-scan-shift-fault top-vt-share handler-own-checks reset-x reset-x-fault flat-timing flat-timing-bad ir-sum ir-sum-bad \
   top-equiv top-equiv-bad walk-proof handler-routed-timing top-routed-timing correlation correlation-bad
 
-signoff-eco: signoff-top-eco eco-own-checks eco-count-bad eco-abstract-bad eco-handler-equiv eco-bench eco-bench-base eco-walk-proof
+signoff-eco: signoff-top-eco eco-own-checks eco-count-bad eco-abstract-bad eco-handler-equiv eco-bench eco-bench-base eco-walk-proof \
+  masks masks-bad
 
 handoff: handoff-handler handoff-top handoff-handler-eco handoff-top-eco handoff-sdc-bad
 
@@ -187,6 +188,8 @@ eco-handler-scan-shift eco-handler-equiv: eco-handler-final
 eco-top-scan-shift eco-vt-share: eco-top-final
 eco-flat-timing eco-ir-sum: signoff-top-eco
 eco-abstract-bad: eco-handler-abstract
+masks-handler masks-bad: eco-handler-final
+masks-top: eco-top-final
 handoff-sdc-bad: handoff-handler
 $(HANDLER_RESULTS)/3_place.odb: | handler-final
 endif

@@ -86,8 +86,8 @@ eco-count-bad: $(HANDLER_RESULTS)/3_place.def
 	grep '^eco_count: FAIL' $(ECO_DIR)/count_bad.log
 	@echo "== the count failed on the bad input, as it must"
 
-# ECO netlist against the patched RTL, and a copy in which the first XNOR
-# gate that the ECO added is an XOR, which must differ. The checker has so
+# ECO netlist against the patched RTL, and a copy in which the first spare
+# XNOR gate that the ECO uses is an XOR, which must differ. The checker has so
 # far given no answer on it (exit 2), so the bad input fails as a miss.
 ECO_HANDLER_RTL = $(addprefix $(ECO_TREE_DIR)/,$(HANDLER_RTL))
 ECO_EQUIV_BAD = $(ECO_DIR)/equiv-handler-bad
@@ -101,7 +101,7 @@ eco-handler-equiv-bad: | libs
 	@echo "== ECO dtu_handler: the netlist with a damaged new gate, which must differ"
 	mkdir -p $(ECO_EQUIV_BAD)
 	python3 flow/checks/netlist_fault.py --gate $(ECO_DB_DIR)/6_final.v \
-	  $$(awk -F'\t' '$$1 == "added" && $$3 ~ /^XNOR2x/ { print $$2; exit }' $(ECO_DB_DIR)/changes.tsv) \
+	  $$(awk -F'\t' '$$1 == "connect" && $$2 ~ /_xnor2_/ { print $$2; exit }' $(ECO_DB_DIR)/plan.tsv) \
 	  $(ECO_EQUIV_BAD)/dtu_handler.v
 	status=0; $(call netlist_equiv,dtu_handler,$(ECO_EQUIV_BAD)/dtu_handler.v,$(ECO_DIR)/build/dtu_handler/synth/stages,\
 	  $(ECO_EQUIV_BAD)/work,$(SS_CELL_LIBS) $(SS_MACRO_LIBS),$(ECO_HANDLER_RTL)) || status=$$?; test $$status -eq 1
