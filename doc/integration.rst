@@ -120,23 +120,24 @@ Both levels hold spare cells in clusters, as planned under Spare cells in
 the Bouar-DTU specification. Each cluster has two ``INVx2``, two ``BUFx4``,
 three ``NAND2x1``, three ``NOR2x1``, two each of ``AOI21x1`` and
 ``OAI21x1``, one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and
-``XNOR2x1``, a scan flop, a spare ``TIEHIx1`` and the ``TIELOx1`` that ties
-the cluster's inputs. The count of each master is in
+``XNOR2x1``, a scan flop (in the handler only), a spare ``TIEHIx1`` and
+the ``TIELOx1`` that ties the cluster's inputs. The count of each master is in
 ``runs/dtu_handler_spares.txt`` and ``runs/dtu_top_spares.txt``.
 
 ========= ======== ======== =================================
 Level     Clusters Spares   Farthest register from a cluster
 ========= ======== ======== =================================
 handler   19       399      33.7 um
-top       TOP_CLUSTERS       TOP_SPARES      TOP_FARTHEST
+top       41       820      63.9 um, no spare flop
 ========= ======== ======== =================================
 
 A spare flop is a sink of an ordinary clock leaf and a link of a scan
 chain from the start, with its data input tied low, so it shifts and
 captures like any other flop.
 
-The ECO revision uses 178 of the handler's spares and leaves every cell of
-the base where it was. Its masks differ from the base's in the metal and
+The ECO revision wires in 199 of the handler's spares, the new register
+among them, takes a constant 1 from seven spare TIEHI cells, and leaves
+every cell of the base where it was. Its masks differ from the base's in the metal and
 via layers that the comparison of the two revisions' GDS lists, and share
 every other layer (``make masks``, see the README).
 
@@ -373,20 +374,18 @@ given under Top-level ports in the interface specification. Shift with
 ``scan_en`` and ``test_mode`` at 1. The netlist of each revision has the
 chains stitched.
 
-========== ================= ============== ==============
-Chains     Runs through      Base           ECO
-========== ================= ============== ==============
-0 to 15    the handlers'     3,378 each     3,379 on even
-           chains 0 and 1                   chains, 3,378
-                                            on odd ones
-16 to 18   the top, ``clk``  4,680 each     4,680 each
-19         the top, ``hclk`` 1,720          1,720
-========== ================= ============== ==============
+========== ================= ======================================
+Chains     Runs through      Flops, both revisions
+========== ================= ======================================
+0 to 15    the handlers'     3,388 on even chains, 3,387 on odd
+           chains 0 and 1    ones, the handler's spare flops among
+                             them
+16 to 18   the top, ``clk``  4,680 each
+19         the top, ``hclk`` 1,720
+========== ================= ======================================
 
 The longest chains hold 4,680 flops, so a load at 10 ns takes 46.8 us. The
-ECO's new register joins chain 0 of each handler, which top chains 0, 2
-and so on to 14 run through. The kit's scan flops have only an inverting
-output. In the base revision every chain delivers its data at ``scan_out``
-as it was shifted in, but in the ECO revision chains 0, 2 and so on to 14
-deliver it inverted, so generate the test patterns from each revision's own
-netlist.
+ECO revision's new register is a spare flop that was on a chain of each
+handler from the start, so both revisions have the same chains. The kit's
+scan flops have only an inverting output, so generate the test patterns
+from the netlist.

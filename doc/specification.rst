@@ -646,7 +646,7 @@ Spare cells
 
 Both levels carry spare cells, so that a late functional change can be made
 in the metal and via layers alone. The spares are placed in clusters, and
-every cluster holds the same kit:
+every cluster holds this kit, the top's without its scan flop:
 
 ========================== ===== ==========================================
 Cell (RVT)                 Count Use
@@ -689,7 +689,7 @@ Level     Grid pitch Clusters     Units with clusters of their own              
 ========= ========== ============ ================================================ ====================
 handler   33 um      13 + 6       walk engine (3), write split (1), request path   34 um
                                   (2)
-top       80 um      28 + 13      ingress (3), distribution (2), merge stages (1   TOP_FARTHEST
+top       80 um      28 + 13      ingress (3), distribution (2), merge stages (1   64 um
                                   each), completion (2), host port (2)
 ========= ========== ============ ================================================ ====================
 

@@ -54,3 +54,9 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 63,dtu_top,39332,run 60's route with today's handler views; ECO on the forecast's parasitics in four rounds (the last undone) with the constraints read on bare wires,eco,2.4,0,12.6,,0,156722,,2.4,12.6
 64,dtu_top,39332,run 63 with the constraints read after the first extraction; repairs only where the forecast falls short; hold repair without padding,eco,15.0,0,10.0,,0,155568,,15.6,10.1
 65,dtu_top,39332,run 64 with the handlers' clock pins as setup references beside the top's; flat timing met in all six sessions,eco,15.2,0,10.2,,0,155564,,16.3,10.3
+66,dtu_handler,20456,spare cells after global placement (399 in 19 clusters) with each spare TIEHI on a net of its own,final,51.7,0,18.5,,0,4573,28307,51.7,18.5
+67,dtu_handler,20390,metal-only ECO on run 66: the zero-length skip on 199 spares in three rounds (0 cells changed; 334 nets rerouted),eco,36.0,0,,,0,4573,28307,35.7,18.5
+68,dtu_top,39332,spare cells with a scan flop in each cluster on today's handler (861 in 41 clusters; 20 um clear of the kept buffers); detailed routing held at about 13 400 M7 shorts over H0 and was stopped,route,,,,4,13386,,,,
+69,dtu_top,39332,the same placement without spares; routed clean,route,,,,4,0,,,,
+70,dtu_top,39332,spare cells without flops (820 in 41 clusters) with the flat reference of the port budgets; routed clean; the ECO on the forecast lost its first round (-58.9 to -172.5 ps) and was undone,eco,-58.9,,-9.1,,0,,,,
+71,dtu_top,39332,run 70's route with the ECO on the router's extraction (setup margin 25 ps and then 60 ps); the forecast reads -38.0 ps on u_cfg_cdc to u_core_regs.access_rdata under its 1.25 ns bound,eco,-38.8,,8.7,,0,,,,

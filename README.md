@@ -14,6 +14,57 @@ register port. It is built in ASAP7 for 800 MHz at the SS corner.
 The picture is the routed top level of run 60 (Top-level closure, in
 `runs/`).
 
+## Release 1.1, in progress
+
+Release 1.1 puts spare cells into the base layout of both levels, so that
+a late functional change costs metal masks only, and makes the zero-length
+skip again as a metal-only ECO on the new base. The RTL of both
+revisions, the `eco/` patches, the benches and the walk proofs are those of
+release 1.0. The figures below come from commit `e783fcf` and the sign-off
+records in `runs/signoff.csv` (runs 66 and 67, Spare cells and the
+metal-only ECO, in `runs/`).
+
+![Spare cells of the handler](runs/dtu_handler_spares.png)
+
+The picture shows the handler's 399 spares in yellow, and in red the 199
+that the ECO revision wires in. Seven spare TIEHI cells also give it a
+constant 1, so 193 spares are left.
+
+| Target | Limit | Handler, base | Handler, ECO (metal only) | Release 1.0 base, ECO |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks, recorded | PASS, 29 checks, recorded | PASS, PASS |
+| Setup at SS, 1.25 ns, OCV | slack >= 0 | +51.7 ps | +35.7 ps | +46.4 ps, +46.4 ps |
+| Hold at FF | slack >= 0 | +18.5 ps | +18.5 ps | +11.3 ps, +10.9 ps |
+| Scan shift at 10 ns, setup at SS | slack >= 0 | +4.43 ns | +4.43 ns | +4.49 ns, +4.49 ns |
+| Port skew | <= 62.5 ps | 24.6 ps | 24.9 ps | 25.0 ps, 24.3 ps |
+| Clock slew at typical | <= 60 ps | 32.2 ps | 32.2 ps | 33.3 ps, 33.3 ps |
+| Walk step slack at sign-off | | +169.6 ps | +132.6 ps | +170.3 ps, +153.9 ps |
+| Walk registers at sign-off | | +113.1 ps | +72.5 ps | +135.5 ps, +112.4 ps |
+| Spare cells | about 2% | 399 (1.95%) in 19 clusters | 206 used, 193 left | none |
+| Cells added, removed, resized, moved by the ECO | 0 each | | 0, 0, 0, 0 | 99, 2, 0, 0 |
+| Nets rerouted by the ECO | | | 334 | |
+| Mask layers that differ from the base | metal and via only | | M2 to M6, V1 to V5 (`make masks-handler`) | every layer |
+| Static IR drop | 1% | 0.30% | 0.30% | 0.30%, 0.30% |
+| SLVT share of the routed cells | <= 35% | 1.48% | 1.48% | 0.91%, 0.92% |
+| Scan shift through every chain | every bit | 3,388 and 3,387 flops, spares on them | the same chains | 3,378, 3,379 |
+| Power on the workload | | 22.12 mW | 22.13 mW | 22.1 mW, 22.1 mW |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 19 | 28, 19 | 28, 19 |
+
+Closed in release 1.1 so far:
+
+- The spare-cell plan (Spare cells in the specification), the stage that inserts the spares after global placement at both levels, and the handler laid out and signed off with them in the outline, pins and floorplan of release 1.0.
+- The zero-length skip as a metal-only ECO on the signed-off spare handler (`make eco-handler`, `ECO_METHOD=metal` by default): every base cell keeps its master, place and orientation, fill included, and sign-off's `frozen` check holds the base layers, clock tree, pins, pin order and outline with zero changed cells of each kind. The planted fault stays and is caught.
+- The mask comparison of the two revisions' GDS (`make masks`, `flow/checks/gds_layers.py`), which fails on a moved or a resized cell (`make masks-bad`).
+- The all-layer ECO stage stays buildable as the fallback (`make eco-handler ECO_METHOD=all-layer`, run once on the spare base, not signed off).
+- The integration notes give the spare inventory and the procedure for a later metal-only change.
+
+Open in release 1.1:
+
+- The top is not signed off with spares. Spare clusters with their scan flop stalled the top's detailed routing at about 13,400 M7 shorts between the climbs over H0, whatever their distance from the climbs' buffers, and the same placement without spares routed clean; without their flops (820 spares in 41 clusters) the top routes clean. The cause was not traced. So the top's clusters hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
+- The top laid out with these spares and today's handler does not close timing yet. The ECO stage on the forecast's parasitics, which closed release 1.0's route with today's handler (runs 63 to 65, Top timing, in `runs/`), lost ground on the fresh route: its first round took setup on the forecast from -58.9 ps to -172.5 ps and was undone, and a round that repaired setup alone reached -164.6 ps. The stage on the router's extraction left -38.0 ps on the forecast, on a crossing path from `u_cfg_cdc` to `u_core_regs.access_rdata` under its 1.25 ns bound.
+- So the top's sign-off, the ECO top's, flat timing of both revisions with the new port rule (5 ps of hold on every port path), the summed IR drop and the top's scan shift with the spares are not run on release 1.1's layouts. The flat reference that the top's layout now counts its port budgets from gave +10.7 ps of hold at FF on the port inputs on release 1.0's route (run 65), against +0.53 ps in release 1.0.
+- The hand-off views, `make signoff` end to end and the release run from a clean clone are not run for release 1.1.
+
 ## Release 1.0
 
 Release 1.0 delivers two revisions of the block. The base revision serves
@@ -37,7 +88,8 @@ to all four:
 | `dtu_handler` | ECO | run 61, the ECO on run 21 | 29 passed | 30 passed |
 | `dtu_top` | ECO | run 60 with the ECO handlers | 29 passed | 30 passed |
 
-Release 1.0 is commit `8705946`. From a clean clone of it, `make signoff
+Release 1.0 is commit `8705946`, and it is built from a clean clone of that
+commit with `make signoff RELEASE=1`. From such a clone, `make signoff
 RELEASE=1` built both revisions of both levels and ran the four sign-off
 configurations with the release bars (in the clone, where no locked folder
 lies beside the checkout, the lock check is not applicable), the project's
@@ -143,7 +195,9 @@ SIGNOFF PASS counts as signed off.
 | `make flat-timing`, `make ir-sum` | flat timing of the top with its eight handlers in every mode and corner, and the two levels' IR drop added per rail, after both sign-off runs |
 | `make handler-routed-timing top-routed-timing`, `make correlation` | the forecast of sign-off's timing from the routed layouts, and its comparison with both sign-off runs |
 | `make eco-tree`, `make eco-bench`, `make eco-walk-proof` | the ECO revision's tree, bench and walk proof |
-| `make eco-handler`, `make eco-handler-equiv`, `make eco-count-bad` | the ECO on the routed handler with its count of changed cells, the routed ECO netlist against the patched RTL, and the count on a bad input |
+| `make eco-handler`, `make eco-handler-equiv`, `make eco-count-bad` | the metal-only ECO on the routed handler's spares with its count of changed cells (`ECO_METHOD=all-layer` for the stage that places new cells), the routed ECO netlist against the patched RTL, and the count on a bad input |
+| `make masks`, `make masks-bad` | the two revisions' GDS compared layer by layer, which passes only if metal and via layers alone differ, and the comparison on a moved and a resized cell, which must fail |
+| `make handler-spares top-spares` | each level's spare inventory and picture in `runs/` |
 | `make eco-handler-abstract`, `make eco-top-abstract` | the ECO handler's final report, GDS and views, and the base's routed top with the ECO handler's GDS, with its views |
 | `make signoff-handler-eco signoff-top-eco`, `make eco-own-checks` | the ECO revision's two sign-off runs, from the ECO tree, and its scan shift, SLVT share, flat timing and summed IR drop |
 | `make walk-timing-routed` | the walk's registers after routing and on sign-off's extraction, base and ECO |
