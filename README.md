@@ -151,8 +151,8 @@ Open:
 - The project's own equivalence step has no bad input that fails for the ECO: on each of three damaged ECO netlists the checker gives no answer (exit 2), because the damage shows at the ports only in a walk over a zero tail (`make eco-handler-equiv-bad`, a listed miss). Sign-off's planted fault stands in for that trial.
 - Release 1.0's top was repaired against the router's own extraction, whose margins did not bound its error on every end (up to 47.7 ps of setup on run 60's column branches to H6). The ECO stage now repairs on the forecast's parasitics (Top-level timing, in `runs/`).
 - The forecast reads a few ends up to 26.8 ps (handler) and 12.5 ps (top) worse than sign-off, with sign-off's own SPEF too; the two timers' difference was not traced.
-- In release 1.0 flat timing holds only 0.5 ps of hold at the fast corner in the base revision and 0.03 ps in the ECO revision, on the same top-level path (`pl_hdr[47]` to the ingress), less than the top alone reads. With the ECO handlers the mean clock arrival that the port budgets count from is 0.5 ps earlier (input delay 431.31 ps against 431.81 ps), and the top is frozen in the ECO revision, so the path was not repaired. The top's flow now adds budgets counted from the flat mean arrival beside sign-off's, and flat timing asks 5 ps of hold on every port path. On the release route with today's handler the ECO stage brought the inputs to 13.7 ps flat at FF; no top has been laid out from the tree on with these budgets.
-- The top laid out with spare cells stalls in detailed routing, with about 10,900 M7 shorts over H0 between the hub crossings and H0's leads (run 62).
+- In release 1.0 flat timing holds only 0.5 ps of hold at the fast corner in the base revision and 0.03 ps in the ECO revision, on the same top-level path (`pl_hdr[47]` to the ingress), less than the top alone reads. With the ECO handlers the mean clock arrival that the port budgets count from is 0.5 ps earlier (input delay 431.31 ps against 431.81 ps), and the top is frozen in the ECO revision, so the path was not repaired. The top's flow now adds budgets counted from the flat mean arrival beside sign-off's, and flat timing asks 5 ps of hold on every port path. On the release route with today's handler the ECO stage brought the inputs to +10.7 ps flat at FF (run 65); the one top laid out from the tree on with these budgets (run 70) has not closed timing, see Release 1.1.
+- The top laid out with spare cells that hold a scan flop stalls in detailed routing, with about 10,900 to 13,400 M7 shorts over H0 between the hub crossings and H0's leads (runs 62 and 68); without the flops it routes clean (runs 69 and 70).
 - Sign-off's comparison of the top's synthesized netlist with its RTL rests on random simulation for 6 of 54,435 compare points (`u_host_port.write_bytes`). The project's check proves those points (`make top-equiv`), but sign-off's note stands.
 - The mutants that survive sign-off's draw (three notes in the handler's runs, four in the top's) stay in both revisions, with the reason the testbench's notes give.
 - Sign-off's DRC ran on a sample of windows, as it draws them. Markers in the rules that stock blocks break too are not judged.
