@@ -25,6 +25,10 @@ export TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 50 \
 ROUTER_HOOK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export ROUTED_ROUND_TCL ?= $(ROUTER_HOOK_DIR)/routed_round.tcl
 
+# Timing repair on the router's own extraction
+# The top's ECO stage calls this hook ahead of its rounds on the forecast.
+export ROUTED_REPAIR_TCL ?= $(ROUTER_HOOK_DIR)/routed_repair.tcl
+
 # Greatest lengths of the top's kept nets
 # The top's routing hooks call this with the lengths that they derive.
 export NET_LENGTH_TCL ?= $(ROUTER_HOOK_DIR)/net_lengths.tcl
