@@ -141,6 +141,16 @@ puts "ECO: [llength $leads] column branches led into their pins"
 source [file join [file dirname [info script]] top_kept_nets.tcl]
 source $::env(ROUTED_ROUND_TCL)
 
+# Repair on the router's own extraction first
+# On a fresh route (run 70) the rounds on the forecast began 58.9 ps short
+# of setup, and their first round lost 113.6 ps more. The router's repair,
+# which reads long wires lighter, left the same route two ends short on
+# the forecast (run 71), and the rounds below start from there.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+source $::env(DTU_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(ROUTED_REPAIR_TCL)
+
 # Extract the routed design as the forecast does
 # The file written for one round is read for both corners, since the kit
 # has one set of RC rules.
