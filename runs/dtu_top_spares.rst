@@ -2,8 +2,9 @@ Top level with spare cells
 ==========================
 
 The top was laid out again with spare cells and today's handler views
-(runs 68 to 71). It routes clean with spares that hold no scan flop, but
-its timing is not closed, and it is not signed off.
+(runs 68 to 72). It routes clean with spares that hold no scan flop, and
+with the router's repair ahead of the rounds on the forecast its ECO stage
+comes within 1 ps of setup on the forecast (run 72).
 
 Routing
 -------
@@ -62,8 +63,44 @@ buffers to ``u_core_regs.access_rdata[16]`` (-38.0 ps) and ``[0]``
 (-4.8 ps), under their 1.25 ns bound. The router's extraction reads this
 path about 70 ps better, so its repair does not see it.
 
+Run 72 runs the router's repair first and the rounds on the forecast
+after it, from the same route:
+
+.. code-block:: text
+
+   ECO: round 0 on the forecast, setup -38.01 ps, hold 8.74 ps, 0 pins over limits, 44.27 ps short of the margins
+   ECO: round 1 on the forecast, setup -9.76 ps, hold 10.42 ps, 0 pins over limits, 14.76 ps short of the margins
+   ECO: round 2 on the forecast, setup -0.90 ps, hold 10.33 ps, 0 pins over limits, 5.90 ps short of the margins
+   ECO: round 3 on the forecast, setup -0.88 ps, hold 10.31 ps, 0 pins over limits, 5.88 ps short of the margins
+   ECO: round 3 taken back
+
+The stage took 801 s. On run 72 the top's scan shift passes through all 20
+chains (94,880 bits, 0 mismatches), the SLVT share is 5.59%, and the ECO
+top, which is run 72 with the ECO handlers, differs from it only in M2 to
+M6 and V1 to V5 (``make masks-top``).
+
+Sign-off of run 72
+------------------
+
+The top's sign-off run on run 72 misses setup by 0.93 ps on one end:
+
+.. code-block:: text
+
+   FAIL  slack        46 of 48 items passed, 512 s
+           fail setup/func/SS: -0.000931 ns (at least 0), u_cfg_cdc.access_addr[7]$_DFF_P_/QN to u_core_regs.access_rdata[16]$_SDFFE_PP0P_/D; 1 of 38126 endpoints miss, by 0.000931 ns in all
+
+The path is the register crossing's read data under its 1.25 ns bound:
+``hub_crossing_up_first_38`` climbs over H0 from the south strip to the
+hub, and about thirty cells, 22 of them buffers, lead back down into the
+channel where ``u_core_regs`` stands. The forecast read -0.90 ps on the same
+end. Flat timing (``make flat-timing``) misses by 0.90 ps on it too; its
+port rule passes, with +9.03 ps of hold from the inputs at FF
+(``pl_data[438]``) and +114.3 ps to the outputs. The summed IR drop is
+VDD 1.41% and VSS 1.19% (``make ir-sum``).
+
 Not done
 --------
 
-Sign-off of the top and of the ECO top, flat timing, the summed IR drop and
-the top's scan shift were not run on these layouts.
+The ECO top's sign-off, flat timing and summed IR drop were not run. A
+one-cell repair of the crossing's read path, on the routed database, is the
+next step.

@@ -20,9 +20,10 @@ Release 1.1 puts spare cells into the base layout of both levels, so that
 a late functional change costs metal masks only, and makes the zero-length
 skip again as a metal-only ECO on the new base. The RTL of both
 revisions, the `eco/` patches, the benches and the walk proofs are those of
-release 1.0. The figures below come from commit `e783fcf` and the sign-off
-records in `runs/signoff.csv` (runs 66 and 67, Spare cells and the
-metal-only ECO, in `runs/`).
+release 1.0. The handler's figures below come from commit `e783fcf` and
+the sign-off records in `runs/signoff.csv` (runs 66 and 67, Spare cells
+and the metal-only ECO, in `runs/`), and the top's from commit `ea57a68`
+(run 72, Top level with spare cells, in `runs/`).
 
 ![Spare cells of the handler](runs/dtu_handler_spares.png)
 
@@ -60,9 +61,10 @@ Closed in release 1.1 so far:
 
 Open in release 1.1:
 
-- The top is not signed off with spares. Spare clusters with their scan flop stalled the top's detailed routing at about 13,400 M7 shorts between the climbs over H0, whatever their distance from the climbs' buffers, and the same placement without spares routed clean; without their flops (820 spares in 41 clusters) the top routes clean. The cause was not traced. So the top's clusters hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
-- The top laid out with these spares and today's handler does not close timing yet. The ECO stage on the forecast's parasitics, which closed release 1.0's route with today's handler (runs 63 to 65, Top timing, in `runs/`), lost ground on the fresh route: its first round took setup on the forecast from -58.9 ps to -172.5 ps and was undone, and a round that repaired setup alone reached -164.6 ps. The stage on the router's extraction left -38.0 ps on the forecast, on a crossing path from `u_cfg_cdc` to `u_core_regs.access_rdata` under its 1.25 ns bound.
-- So the top's sign-off, the ECO top's, flat timing of both revisions with the new port rule (5 ps of hold on every port path), the summed IR drop and the top's scan shift with the spares are not run on release 1.1's layouts. The flat reference that the top's layout now counts its port budgets from gave +10.7 ps of hold at FF on the port inputs on release 1.0's route (run 65), against +0.53 ps in release 1.0.
+- The top is not signed off. Laid out with spares (run 72), it misses setup at sign-off by 0.93 ps on one end, the register crossing's read path from `u_cfg_cdc.access_addr[7]` through a climb over H0 and about thirty buffers to `u_core_regs.access_rdata[16]`, under its 1.25 ns bound; every other check that had finished when this was written passed (placement, routing parasitics, electrical, corners, grid, macros, equiv, rtl, gatesim, power, IR drop, LVS, mutants, coverage, crossings, bench). Flat timing misses by the same 0.90 ps on the same end and meets hold with +9.03 ps on the port inputs at FF (release 1.0: +0.53 ps), and the summed IR drop is VDD 1.41%, VSS 1.19% (`make flat-timing ir-sum`). The scan shift passes through all 20 chains and the SLVT share is 5.59%.
+- Spare clusters with their scan flop stalled the top's detailed routing at about 13,400 M7 shorts between the climbs over H0, whatever their distance from the climbs' buffers, and the same placement without spares routed clean; without their flops (820 spares in 41 clusters) the top routes clean. The cause was not traced, so the top's clusters hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
+- The top's ECO stage on the forecast's parasitics lost its first round on the fresh route (-58.9 ps to -172.5 ps on the forecast), so the router's repair on its own extraction now runs ahead of it: -38.0 ps after it, -0.90 ps after two rounds on the forecast (Top level with spare cells, in `runs/`).
+- The ECO top (run 72 with the ECO handlers, which differs from the base only in M2 to M6 and V1 to V5, `make masks-top`) is not signed off, and neither is its flat timing or summed IR drop.
 - The hand-off views, `make signoff` end to end and the release run from a clean clone are not run for release 1.1.
 
 ## Release 1.0
