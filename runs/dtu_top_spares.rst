@@ -98,6 +98,14 @@ port rule passes, with +9.03 ps of hold from the inputs at FF
 (``pl_data[438]``) and +114.3 ps to the outputs. The summed IR drop is
 VDD 1.41% and VSS 1.19% (``make ir-sum``).
 
+The run ends ``SIGNOFF FAIL dtu_top (not signed off): 27 passed; failed:
+slack, levels``. The ``levels`` check fails because the handler's GDS was
+merged again after the handler's own sign-off run (``no run of its own has
+judged this GDS``). The run reads 31.7 mW of power on the workload against
+207.8 mW in release 1.0; the cause was not traced, and the handler's timing
+views, written again after the merge of the flat reference's changes, are
+the first suspect. The figures were not kept as a record.
+
 Not done
 --------
 
