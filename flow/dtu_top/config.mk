@@ -159,3 +159,9 @@ export ECO_ROUTER_SETUP_MARGIN = 25
 export ECO_ROUTER_HOLD_MARGIN = 30
 export ECO_ROUTER_SLEW_MARGIN = 20
 export ECO_ROUTER_ROUNDS = 3
+# A round of pulled gates (top_eco.tcl) moves a gate on a path still short of
+# setup whose way in and out makes a detour of over 100 um: the stranded
+# AO21 of run 72 made 250 um, and a gate placed between its neighbours
+# makes none.
+export ECO_PULL_DETOUR = 100
+export ECO_PULL_ROUNDS = 1

@@ -193,10 +193,176 @@ source $::env(DTU_SDC_FILE)
 set_propagated_clock [all_clocks]
 set figures [eco_figures 0]
 
+# Pull stranded gates onto their failing paths
+# A repair round sizes and buffers, but moves no gate that global placement
+# left on the far side of a handler. In run 72 the last end short of setup,
+# the register crossing's read of u_core_regs.access_rdata[16] (-0.90 ps on
+# the forecast, 1.25 ns bound), ran from the hub down the channel beside H0
+# into the south strip to an AO21 there, whose other inputs had 218 and
+# 673 ps in hand, and back up to its register: 250 um of detour and six
+# buffers. The third round's repair found no move that paid (-0.88 ps).
+# This round takes each end still short of the setup margin, finds on its
+# path every gate whose way in and out makes a detour of over
+# ECO_PULL_DETOUR um, and moves the gate to the middle between the stages
+# before and after it, with the fanout-1 buffers of the path around it
+# taken out, where its other inputs have 0.5 ps of slack for each um of the
+# move (a buffered wire's delay over the strips, read from that path: 50 ps
+# for 125 um) and ECO_SETUP_MARGIN on top. The repair of setup then
+# buffers the new wires, and the round is judged like the others.
+proc eco_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc eco_location {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc eco_single_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      return [expr {$loads == 1 && [llength [[$iterm getNet] getBTerms]] == 0}]
+    }
+  }
+  return 0
+}
+proc eco_pull_plan {} {
+  set block [ord::get_db_block]
+  set moves {}
+  set buffers {}
+  set seen {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 20 -endpoint_path_count 1] {
+    # The path's cells in order, with the pin by which the path enters each
+    set stages {}
+    set last ""
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set slash [string last / $pin_name]
+      if {$slash < 0} {
+        continue
+      }
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      if {$inst_name eq $last} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lappend stages [list $inst $pin_name]
+      set last $inst_name
+    }
+    # Gates and registers, each with the buffers that lead into it
+    set gates {}
+    set lead {}
+    foreach stage $stages {
+      lassign $stage inst pin
+      if {[eco_is_buffer $inst] && [llength $gates] > 0} {
+        lappend lead $inst
+      } else {
+        lappend gates [list $inst $pin $lead]
+        set lead {}
+      }
+    }
+    for {set k 1} {$k < [llength $gates] - 1} {incr k} {
+      lassign [lindex $gates $k] inst pin lead_in
+      set lead_out [lindex $gates [expr {$k + 1}] 2]
+      if {[lsearch -exact $seen [$inst getName]] >= 0 || [$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED SUGGESTED} || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set here [eco_location $inst]
+      set before [eco_location [lindex $gates [expr {$k - 1}] 0]]
+      set after [eco_location [lindex $gates [expr {$k + 1}] 0]]
+      set detour [expr {[eco_distance $before $here] + [eco_distance $here $after] - [eco_distance $before $after]}]
+      if {$detour <= $::env(ECO_PULL_DETOUR)} {
+        continue
+      }
+      set target [list [expr {([lindex $before 0] + [lindex $after 0]) / 2.0}] [expr {([lindex $before 1] + [lindex $after 1]) / 2.0}]]
+      set need [expr {0.5 * [eco_distance $here $target] + $::env(ECO_SETUP_MARGIN)}]
+      set other_slack 1e9
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set other "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$other eq $pin} {
+          continue
+        }
+        set other_pin [get_pins -quiet $other]
+        if {[llength $other_pin] != 1} {
+          set other_slack -1e9
+          break
+        }
+        set other_slack [expr {min($other_slack, [get_property $other_pin slack_max])}]
+      }
+      set gate_single [eco_single_load $inst]
+      puts [format "ECO: pull candidate %s (%s) at %.1f %.1f, detour %.1f um, other inputs %.2f ps in hand, %.2f ps needed" \
+        [$inst getName] [[$inst getMaster] getName] {*}$here $detour $other_slack $need]
+      if {$other_slack < $need || !$gate_single} {
+        continue
+      }
+      lappend seen [$inst getName]
+      lappend moves [list $inst {*}$target]
+      foreach buffer [concat $lead_in $lead_out] {
+        if {![$buffer isDoNotTouch] && [eco_single_load $buffer] && [lsearch -exact $buffers $buffer] < 0} {
+          lappend buffers $buffer
+        }
+      }
+    }
+  }
+  return [list $moves $buffers]
+}
+
+proc eco_pull_round {round} {
+  lassign [eco_pull_plan] moves buffers
+  if {[llength $moves] == 0} {
+    puts "ECO: no stranded gate on the ends short of setup"
+    return ""
+  }
+  eco_round_open
+  global_route -start_incremental
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach move $moves {
+    lassign $move inst x y
+    puts [format "ECO: pull %s to %.1f %.1f" [$inst getName] $x $y]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+  # An empty list would take out every buffer of the design
+  if {[llength $buffers] > 0} {
+    puts "ECO: [llength $buffers] buffers taken out of the pulled paths"
+    remove_buffers [get_cells [lmap buffer $buffers {$buffer getName}]]
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  eco_extract
+  return [eco_figures $round]
+}
+
 # Repair round by round
 # A round is kept if it leaves fewer pins over their limits without falling
 # further short of the margins, or falls less short, by 0.1 ps or onto the
-# margins, without more pins over their limits.
+# margins, without more pins over their limits. Once a round is taken back
+# with setup still short, a round of pulled gates gets its try, and rounds
+# of repair go on after one that was kept.
+proc eco_better {after figures} {
+  set fewer [expr {[dict get $after limits] < [dict get $figures limits]}]
+  set no_more [expr {[dict get $after limits] <= [dict get $figures limits]}]
+  set shorter [expr {[dict get $after short] < [dict get $figures short]
+    && ([dict get $after short] == 0 || [dict get $after short] < [dict get $figures short] - 0.1)}]
+  set no_further [expr {[dict get $after short] <= [dict get $figures short]}]
+  return [expr {($fewer && $no_further) || ($no_more && $shorter)}]
+}
+set pulls 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {[dict get $figures short] == 0 && [dict get $figures limits] == 0} {
     puts "ECO: margins met and limits clean after [expr {$round - 1}] rounds"
@@ -225,17 +391,27 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   eco_extract
   set after [eco_figures $round]
-  set fewer [expr {[dict get $after limits] < [dict get $figures limits]}]
-  set no_more [expr {[dict get $after limits] <= [dict get $figures limits]}]
-  set shorter [expr {[dict get $after short] < [dict get $figures short]
-    && ([dict get $after short] == 0 || [dict get $after short] < [dict get $figures short] - 0.1)}]
-  set no_further [expr {[dict get $after short] <= [dict get $figures short]}]
-  if {($fewer && $no_further) || ($no_more && $shorter)} {
+  if {[eco_better $after $figures]} {
+    eco_round_close keep
+    set figures $after
+    continue
+  }
+  eco_round_close undo
+  puts "ECO: round $round taken back"
+  if {$pulls >= $::env(ECO_PULL_ROUNDS) || [dict get $figures setup] >= $::env(ECO_SETUP_MARGIN)} {
+    break
+  }
+  incr pulls
+  set after [eco_pull_round $round]
+  if {$after eq ""} {
+    break
+  }
+  if {[eco_better $after $figures]} {
     eco_round_close keep
     set figures $after
   } else {
     eco_round_close undo
-    puts "ECO: round $round taken back"
+    puts "ECO: round $round of pulled gates taken back"
     break
   }
 }
