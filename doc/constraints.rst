@@ -475,3 +475,27 @@ setup, 10 ps of hold, 5% of the slew limit) are derived in the top's flow
 settings. The routed database comes without parasitics, so the stage reads
 its constraints again once the first extraction is in. Otherwise the
 reference registers and the flat mean would be taken on bare wires.
+
+On the spare top's fresh route (run 70) the rounds on the forecast began
+58.9 ps short of setup, and their first round lost 113.6 ps more, since
+the nets that a round changes are timed without their wires until the next
+extraction. The stage therefore runs the router's repair on its own
+extraction first, with its margins (25 ps of setup, 30 ps of hold, 20% of
+the slew limit), and the rounds on the forecast finish from there: in
+run 72 the forecast went from -38.0 ps after the router's repair to
+-0.90 ps after two rounds. The third round's repair found no move that
+paid, on one end, the register crossing's read of
+``u_core_regs.access_rdata[16]`` under its 1.25 ns bound: an AO21 in front
+of that register stood in the south strip, beside its two other inputs
+(218 and 673 ps in hand), and its critical input came down the channel
+beside H0 from the hub and went back up to the register, 250 um of detour
+through six buffers. Once a round is taken back with setup still short,
+a round of pulled gates now moves each gate on an end short of the setup
+margin whose way in and out detours by over 100 um to the middle between
+the gates before and after it on the path, takes the path's fanout-1
+buffers around it out, and lets the repair of setup buffer the new wires.
+A gate moves only where its other inputs hold 0.5 ps of slack for each um
+of the move (a buffered wire over the strips: 50 ps for 125 um on that
+path) and the setup margin on top. In run 73, the same route as run 72,
+that round moved the AO21 into the hub and the forecast read +14.56 ps of
+setup and +10.31 ps of hold.

@@ -2,9 +2,10 @@ Top level with spare cells
 ==========================
 
 The top was laid out again with spare cells and today's handler views
-(runs 68 to 72). It routes clean with spares that hold no scan flop, and
-with the router's repair ahead of the rounds on the forecast its ECO stage
-comes within 1 ps of setup on the forecast (run 72).
+(runs 68 to 73). It routes clean with spares that hold no scan flop. With
+the router's repair ahead of the rounds on the forecast its ECO stage came
+within 1 ps of setup on the forecast (run 72), and a round of pulled gates
+closed it (run 73), which is signed off.
 
 Routing
 -------
@@ -106,9 +107,87 @@ judged this GDS``). The run reads 31.7 mW of power on the workload against
 views, written again after the merge of the flat reference's changes, are
 the first suspect. The figures were not kept as a record.
 
-Not done
---------
+Run 73: a round of pulled gates
+-------------------------------
 
-The ECO top's sign-off, flat timing and summed IR drop were not run. A
-one-cell repair of the crossing's read path, on the routed database, is the
-next step.
+The third round of run 72 found no repair move on the last end: its
+repair table stopped at -0.84 ps with the buffering step taken back, and a
+repair with five times the weight of timing against area (``set_opt_config
+-area_per_period 100``, tried on the routed database) changed nothing. The
+path itself showed why. Its last gate before the register, an AO21, stood
+in the south strip at (120.7, 42.0) um beside its two other inputs, which
+had 218 and 673 ps in hand; its critical input came from the hub at
+y = 163 um down the channel beside H0, and its output went back up the
+channel to ``u_core_regs.access_rdata[16]`` at (123.4, 171.5) um, 250 um of
+detour through six buffers. Moved by hand on a copy of the routed database
+to the middle of its neighbours, with those buffers taken out and a repair
+of setup after it, the end gained over 30 ps on the forecast; the repair of
+limits that the trial also ran rebuffered other nets and cost 23 ps
+elsewhere, so the flow's round leaves it out.
+
+The ECO stage now has a round of pulled gates (Flow against sign-off, in
+the constraints document), which runs once a repair round is taken back
+with setup still short. On run 72's route (run 73, commit ``cb8f70c``):
+
+.. code-block:: text
+
+   ECO: round 3 taken back
+   ECO: pull candidate _65414_ (AND5x1_ASAP7_75t_SL) at 70.6 42.5, detour 241.4 um, other inputs 14.00 ps in hand, 140.68 ps needed
+   ECO: pull candidate _65432_ (AO21x2_ASAP7_75t_SL) at 120.7 42.0, detour 248.6 um, other inputs 218.24 ps in hand, 69.82 ps needed
+   ECO: pull _65432_ to 125.1 167.3
+   ECO: 6 buffers taken out of the pulled paths
+   ECO: round 3 on the forecast, setup 14.56 ps, hold 10.31 ps, 0 pins over limits, 0.00 ps short of the margins
+
+The AND5 that also stood in the south strip on the same path stays, as its
+other inputs had only 14 ps in hand. The stage took 1,204 s. The forecast
+of the routed top (``make top-routed-timing``) reads setup +14.56 ps at SS
+and hold +10.31 ps at FF in the functional mode, and hold +10.31 ps in
+shift.
+
+
+Sign-off of run 73
+------------------
+
+The top's sign-off run on run 73 (``signoff run signoff/dtu_top.toml
+--record``, eight cores, 63 minutes) passes:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 508 s
+   PASS  power        4 of 4 items passed, 1085 s
+           note: each dtu_handler counts with the 22.12 mW of its own run
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: bench_host_write_gbps=51.2 synth_cells=39324 die_area_um2=2.9857e+05 core_area_um2=2.9822e+05 cell_area_um2=13237 wire_length_um=2.9605e+06 power_mw=208.65 period_ns=1.25 setup_slack_ns=0.01449 hold_slack_ns=0.01033 timed_endpoints=77637 exceptions=20 excepted_endpoints=20230 max_delays_ns=20
+   SIGNOFF PASS dtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +14.49 ps at SS on the register crossing's read path (the
+forecast read +14.56 ps), and hold +10.33 ps at FF. The handler's sign-off
+ran again on the GDS that the top reads, so ``levels`` passes and the top's
+power counts each handler's 22.12 mW: 208.6 mW, against 207.8 mW in
+release 1.0. Run 72's 31.7 mW was the top alone, since no handler run had
+judged the GDS it read. Every ``make handler-final`` merges the handler's
+GDS again, with new bytes, so a handler run serves the top only until the
+next merge; ``make signoff`` merges it once.
+
+The project's own checks on run 73:
+
+========================= ==================================================
+``make flat-timing``      all 6 sessions met; setup +14.56 ps (func SS),
+                          hold +8.88 ps (func and shift FF); the port
+                          inputs' hold +8.88 ps at FF (``pl_data[438]``),
+                          the outputs' +114.29 ps at SS
+``make ir-sum``           VDD 2.248%, VSS 2.187% (limit 3%)
+``make correlation``      forecast within 10 ps of sign-off on the 200
+                          worst ends of every session at both levels; top
+                          func SS: most pessimistic -13.8 ps, most
+                          optimistic +0.2 ps
+``make top-scan-shift``   20 chains, 94,880 bits, 0 mismatches
+``make top-vt-share``     SLVT 5.59%
+``make masks-top``        the ECO top against the base: all 17 base layers
+                          identical, M2 to M6 and V1 to V5 differ
+========================= ==================================================
+
+ECO top
+-------
+
+ECO_TOP_TEXT

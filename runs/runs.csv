@@ -61,3 +61,4 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 70,dtu_top,39332,spare cells without flops (820 in 41 clusters) with the flat reference of the port budgets; routed clean; the ECO on the forecast lost its first round (-58.9 to -172.5 ps) and was undone,eco,-58.9,,-9.1,,0,,,,
 71,dtu_top,39332,run 70's route with the ECO on the router's extraction (setup margin 25 ps and then 60 ps); the forecast reads -38.0 ps on u_cfg_cdc to u_core_regs.access_rdata under its 1.25 ns bound,eco,-38.8,,8.7,,0,,,,
 72,dtu_top,39332,run 70's route with the router's repair ahead of the rounds on the forecast (two rounds kept),eco,-0.9,,10.3,,0,,84822,,
+73,dtu_top,39332,run 72's route with a round of pulled gates after the repair rounds (one AO21 moved from the south strip into the hub and six buffers taken out); signed off,eco,14.56,0,10.31,,0,13237,84816,14.49,10.33

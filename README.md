@@ -11,8 +11,8 @@ register port. It is built in ASAP7 for 800 MHz at the SS corner.
 
 ![Routed top level](runs/dtu_top_6_final.png)
 
-The picture is the routed top level of run 60 (Top-level closure, in
-`runs/`).
+The picture is the routed top level of run 73 (Top level with spare
+cells, in `runs/`).
 
 ## Release 1.1, in progress
 
@@ -61,7 +61,7 @@ Closed in release 1.1 so far:
 
 Open in release 1.1:
 
-- The top is not signed off. Laid out with spares (run 72), it misses setup at sign-off by 0.93 ps on one end, the register crossing's read path from `u_cfg_cdc.access_addr[7]` through a climb over H0 and about thirty buffers to `u_core_regs.access_rdata[16]`, under its 1.25 ns bound; the run (`SIGNOFF FAIL`, 27 checks passed, not recorded) also fails `levels`, because the handler's GDS was merged again after the handler's own sign-off run and no run of its own has judged that file. It reads 31.7 mW of power against 207.8 mW in release 1.0, which was not traced and points at the handler's timing views. Flat timing misses by the same 0.90 ps on the same end and meets hold with +9.03 ps on the port inputs at FF (release 1.0: +0.53 ps), and the summed IR drop is VDD 1.41%, VSS 1.19% (`make flat-timing ir-sum`). The scan shift passes through all 20 chains and the SLVT share is 5.59%.
+- The top with spares is signed off (run 73, SIGNOFF PASS, 29 checks, recorded): setup +14.5 ps, hold +10.3 ps, 208.6 mW; flat timing setup +14.56 ps, hold +8.88 ps with the port inputs at +8.88 ps at FF; summed IR drop VDD 2.25%, VSS 2.19% (Top level with spare cells, in `runs/`). Run 72 had missed setup by 0.93 ps, which a round of pulled gates in the top's ECO stage closed.
 - Spare clusters with their scan flop stalled the top's detailed routing at about 13,400 M7 shorts between the climbs over H0, whatever their distance from the climbs' buffers, and the same placement without spares routed clean; without their flops (820 spares in 41 clusters) the top routes clean. The cause was not traced, so the top's clusters hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
 - The top's ECO stage on the forecast's parasitics lost its first round on the fresh route (-58.9 ps to -172.5 ps on the forecast), so the router's repair on its own extraction now runs ahead of it: -38.0 ps after it, -0.90 ps after two rounds on the forecast (Top level with spare cells, in `runs/`).
 - The ECO top (run 72 with the ECO handlers, which differs from the base only in M2 to M6 and V1 to V5, `make masks-top`) is not signed off, and neither is its flat timing or summed IR drop.
