@@ -190,4 +190,23 @@ The project's own checks on run 73:
 ECO top
 -------
 
-ECO_TOP_TEXT
+The ECO top is run 73's routed top as it stands, with the metal-only ECO
+handler's views and GDS (``make eco-top-final``). Its sign-off run
+(``signoff run signoff/dtu_top_eco.toml --record`` in the ECO tree, ten
+cores, 77 minutes) passes:
+
+.. code-block:: text
+
+   figures: bench_host_write_gbps=51.2 synth_cells=39324 die_area_um2=2.9857e+05 core_area_um2=2.9822e+05 cell_area_um2=13237 wire_length_um=2.9605e+06 power_mw=208.7 period_ns=1.25 setup_slack_ns=0.01449 hold_slack_ns=0.01033 timed_endpoints=77637 exceptions=20 excepted_endpoints=20230 max_delays_ns=20 eco_cells_changed=0
+   SIGNOFF PASS dtu_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The project's own checks on the ECO top:
+
+============================ ==================================================
+``make eco-flat-timing``     all 6 sessions met; setup +14.56 ps (func SS),
+                             hold +9.04 ps (func and shift FF); the port
+                             inputs' hold +9.04 ps at FF (``pl_data[438]``)
+``make eco-ir-sum``          VDD 2.248%, VSS 2.187% (limit 3%)
+``make eco-top-scan-shift``  20 chains, 94,880 bits, 0 mismatches
+``make eco-vt-share``        SLVT 5.59%
+============================ ==================================================

@@ -14,58 +14,103 @@ register port. It is built in ASAP7 for 800 MHz at the SS corner.
 The picture is the routed top level of run 73 (Top level with spare
 cells, in `runs/`).
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 puts spare cells into the base layout of both levels, so that
 a late functional change costs metal masks only, and makes the zero-length
-skip again as a metal-only ECO on the new base. The RTL of both
-revisions, the `eco/` patches, the benches and the walk proofs are those of
-release 1.0. The handler's figures below come from commit `e783fcf` and
-the sign-off records in `runs/signoff.csv` (runs 66 and 67, Spare cells
-and the metal-only ECO, in `runs/`), and the top's from commit `ea57a68`
-(run 72, Top level with spare cells, in `runs/`).
+skip of release 1.0's ECO revision again as a metal-only ECO on the new
+base. The RTL of both revisions, the `eco/` patches, the benches and the
+walk proofs are those of release 1.0.
+
+What changed since release 1.0:
+
+- Spare cells at both levels (Spare cells, in the specification): 399 in 19 clusters in the handler, with scan flops on the chains, and 820 in 41 clusters at the top, without flops. A stage of the flow inserts them after global placement, inputs tied through tie cells and outputs open.
+- The ECO revision's handler is the base's signed-off routed handler rewired onto its spares (`make eco-handler`, metal only): every base cell keeps its master, place and orientation, fill included, and only M2 to M6 and V1 to V5 differ from the base (`make masks`). The all-layer ECO stage of release 1.0 stays as the fallback (`ECO_METHOD=all-layer`).
+- The top's ECO stage repairs on the forecast's parasitics after the router's own repair, and a round of pulled gates moves a gate that a path leads on a detour (Flow against sign-off, in the constraints document).
+- The top's flow counts its port budgets from the mean clock arrival over the top's and the handlers' registers as flat timing does, and flat timing asks 5 ps of hold on every port path. The port inputs' flat hold at FF is +8.88 ps in the base (release 1.0: +0.53 ps) and +9.04 ps in the ECO revision (release 1.0: +0.03 ps).
+
+| Level | Revision | Layout | Record run | Release run |
+|---|---|---|---|---|
+| `dtu_handler` | base | run 66 | 28 checks passed | not yet run |
+| `dtu_top` | base | run 73 | 29 passed | not yet run |
+| `dtu_handler` | ECO | run 67, metal-only ECO on run 66 | 29 passed | not yet run |
+| `dtu_top` | ECO | run 73 with the ECO handlers | 29 passed | not yet run |
+
+Release 1.1 is built from a clean clone of its commit with `make signoff
+RELEASE=1`, which lays out both revisions of both levels with the spare and
+metal-only ECO stages, runs the four sign-off configurations with the
+release bars, the project's own checks and the hand-off views. The release
+run from a clean clone is recorded in Release run, in `runs/`, once made.
 
 ![Spare cells of the handler](runs/dtu_handler_spares.png)
 
 The picture shows the handler's 399 spares in yellow, and in red the 199
 that the ECO revision wires in. Seven spare TIEHI cells also give it a
-constant 1, so 193 spares are left.
+constant 1, so 193 spares are left. The top's spares are in
+`runs/dtu_top_spares.png`.
 
-| Target | Limit | Handler, base | Handler, ECO (metal only) | Release 1.0 base, ECO |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks, recorded | PASS, 29 checks, recorded | PASS, PASS |
-| Setup at SS, 1.25 ns, OCV | slack >= 0 | +51.7 ps | +35.7 ps | +46.4 ps, +46.4 ps |
-| Hold at FF | slack >= 0 | +18.5 ps | +18.5 ps | +11.3 ps, +10.9 ps |
-| Scan shift at 10 ns, setup at SS | slack >= 0 | +4.43 ns | +4.43 ns | +4.49 ns, +4.49 ns |
-| Port skew | <= 62.5 ps | 24.6 ps | 24.9 ps | 25.0 ps, 24.3 ps |
-| Clock slew at typical | <= 60 ps | 32.2 ps | 32.2 ps | 33.3 ps, 33.3 ps |
-| Walk step slack at sign-off | | +169.6 ps | +132.6 ps | +170.3 ps, +153.9 ps |
-| Walk registers at sign-off | | +113.1 ps | +72.5 ps | +135.5 ps, +112.4 ps |
-| Spare cells | about 2% | 399 (1.95%) in 19 clusters | 206 used, 193 left | none |
-| Cells added, removed, resized, moved by the ECO | 0 each | | 0, 0, 0, 0 | 99, 2, 0, 0 |
-| Nets rerouted by the ECO | | | 334 | |
-| Mask layers that differ from the base | metal and via only | | M2 to M6, V1 to V5 (`make masks-handler`) | every layer |
-| Static IR drop | 1% | 0.30% | 0.30% | 0.30%, 0.30% |
-| SLVT share of the routed cells | <= 35% | 1.48% | 1.48% | 0.91%, 0.92% |
-| Scan shift through every chain | every bit | 3,388 and 3,387 flops, spares on them | the same chains | 3,378, 3,379 |
-| Power on the workload | | 22.12 mW | 22.13 mW | 22.1 mW, 22.1 mW |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 19 | 28, 19 | 28, 19 |
+| Target | Limit | Handler, base | Handler, ECO | Top, base | Top, ECO |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Setup at SS, 1.25 ns, OCV | slack >= 0 | +51.7 ps | +35.7 ps | +14.5 ps | +14.5 ps |
+| Hold at FF | slack >= 0 | +18.5 ps | +18.5 ps | +10.3 ps | +10.3 ps |
+| Scan shift at 10 ns, setup at SS | slack >= 0 | +4.43 ns | +4.43 ns | +14.5 ps | +14.5 ps |
+| Port skew | <= 62.5 ps | 24.6 ps | 24.9 ps | 21.9 ps | 21.9 ps |
+| Clock slew at typical | <= 60 ps | 32.2 ps | 32.2 ps | 36.8 ps | 36.8 ps |
+| Walk step slack at sign-off | | +169.6 ps | +132.6 ps | | |
+| Walk registers at sign-off | | +113.1 ps | +72.5 ps | | |
+| Host write throughput | >= 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | 51.20 GB/s | 51.20 GB/s |
+| Spare cells | about 2% | 399 (1.95%) in 19 clusters | 206 used, 193 left | 820 (2.08%) in 41 clusters | the same, unused |
+| Cells added, removed, resized, moved by the ECO | 0 each | | 0, 0, 0, 0 | | 0 (top frozen) |
+| Nets rerouted by the ECO | | | 334 | | none |
+| Mask layers that differ from the base | metal and via only | | M2 to M6, V1 to V5 (`make masks-handler`) | | M2 to M6, V1 to V5 (`make masks-top`) |
+| Static IR drop | 1% handler, 2% top | 0.30% | 0.30% | 1.95% | 1.96% |
+| IR drop of top and handler added | <= 3% per rail | | | VDD 2.25%, VSS 2.19% (`make ir-sum`) | VDD 2.25%, VSS 2.19% (`make eco-ir-sum`) |
+| Flat timing, both modes, three corners | met | | | setup +14.56 ps, hold +8.88 ps (`make flat-timing`) | setup +14.56 ps, hold +9.04 ps (`make eco-flat-timing`) |
+| Flat hold from the port inputs at FF | >= 5 ps | | | +8.88 ps (`pl_data[438]`) | +9.04 ps (`pl_data[438]`) |
+| SLVT share of the routed cells | <= 35% | 1.48% | 1.48% | 5.59% | 5.59% |
+| Synthesized cells | 20,460 / 39,332 / 203,012 planned at freeze | 20,456 | 20,390 | 39,324 (total 202,934) | 39,324 (total 202,406) |
+| Placed cells (taps and fill left out) | | 28,307 | 28,307 | 84,816 | 84,816 |
+| Die | 17,800 / 298,600 um2 | 155.0 x 114.7 um, 17,775 um2 | the same | L in a 650.1 x 459.3 um box, 298,574 um2 | the same |
+| Power on the workload | | 22.1 mW | 22.1 mW | 208.6 mW | 208.7 mW |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 19 | 28, 19 | 27, 19 | 27, 19 |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Scan shift through every chain | every bit | 3,388 and 3,387 flops, spares on them | the same chains | 20 chains, 94,880 bits | 20 chains, 94,880 bits |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | the same | the same |
 
-Closed in release 1.1 so far:
+Against release 1.0 (run 21 and 60, and 61 for the ECO), the spares cost
+no timing at the handler (setup +51.7 ps against +46.4 ps, hold +18.5 ps
+against +11.3 ps; the walk step +169.6 ps against +170.3 ps), and the
+metal-only ECO keeps +35.7 ps of setup where the all-layer ECO kept +46.4 ps
+(walk step +132.6 ps against +153.9 ps). The top's setup is +14.5 ps against
++15.2 ps, its hold +10.3 ps against +6.1 ps.
 
-- The spare-cell plan (Spare cells in the specification), the stage that inserts the spares after global placement at both levels, and the handler laid out and signed off with them in the outline, pins and floorplan of release 1.0.
-- The zero-length skip as a metal-only ECO on the signed-off spare handler (`make eco-handler`, `ECO_METHOD=metal` by default): every base cell keeps its master, place and orientation, fill included, and sign-off's `frozen` check holds the base layers, clock tree, pins, pin order and outline with zero changed cells of each kind. The planted fault stays and is caught.
-- The mask comparison of the two revisions' GDS (`make masks`, `flow/checks/gds_layers.py`), which fails on a moved or a resized cell (`make masks-bad`).
+The figures come from the four sign-off records in `runs/signoff.csv`
+as the release commit holds them (the handler's two first recorded at
+commit `bc20326` and recorded again with equal figures on the layouts of
+release 1.1, the top's two recorded with it) and the reports of those runs (handler runs 66 and 67,
+Spare cells and the metal-only ECO; top run 73, Top level with spare
+cells; both in `runs/`). The flat timing, summed IR drop, scan shift and
+SLVT rows were run on those layouts with the project's own checks, and the
+forecast lay within 10 ps of sign-off on the 200 worst ends of every
+session at both levels (`make correlation`). The walk rows come from the
+ECO record.
+
+Closed in release 1.1:
+
+- The spare-cell plan (Spare cells, in the specification) and the stage that inserts the spares after global placement, at both levels, laid out in the outlines, pins and floorplans of release 1.0 and signed off with `--record`.
+- The zero-length skip as a metal-only ECO on the signed-off spare handler (`make eco-handler`, `ECO_METHOD=metal` by default): every base cell keeps its master, place and orientation, fill included, and sign-off's `frozen` check holds the base layers, clock tree, pins, pin order and outline with zero changed cells of each kind. The ECO netlist is proved equal to the patched RTL by sign-off's equivalence check, and the planted fault stays and is caught.
+- The mask comparison of the two revisions' GDS at both levels (`make masks`, `flow/checks/gds_layers.py`), which fails on a moved or a resized cell (`make masks-bad`).
+- The top's ECO stage on the forecast's parasitics, with the round of pulled gates; the top signed off at +14.5 ps of setup, and flat hold from the port inputs at +8.88 ps at FF in the base.
 - The all-layer ECO stage stays buildable as the fallback (`make eco-handler ECO_METHOD=all-layer`, run once on the spare base, not signed off).
 - The integration notes give the spare inventory and the procedure for a later metal-only change.
 
 Open in release 1.1:
 
-- The top with spares is signed off (run 73, SIGNOFF PASS, 29 checks, recorded): setup +14.5 ps, hold +10.3 ps, 208.6 mW; flat timing setup +14.56 ps, hold +8.88 ps with the port inputs at +8.88 ps at FF; summed IR drop VDD 2.25%, VSS 2.19% (Top level with spare cells, in `runs/`). Run 72 had missed setup by 0.93 ps, which a round of pulled gates in the top's ECO stage closed.
 - Spare clusters with their scan flop stalled the top's detailed routing at about 13,400 M7 shorts between the climbs over H0, whatever their distance from the climbs' buffers, and the same placement without spares routed clean; without their flops (820 spares in 41 clusters) the top routes clean. The cause was not traced, so the top's clusters hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
-- The top's ECO stage on the forecast's parasitics lost its first round on the fresh route (-58.9 ps to -172.5 ps on the forecast), so the router's repair on its own extraction now runs ahead of it: -38.0 ps after it, -0.90 ps after two rounds on the forecast (Top level with spare cells, in `runs/`).
-- The ECO top (run 72 with the ECO handlers, which differs from the base only in M2 to M6 and V1 to V5, `make masks-top`) is not signed off, and neither is its flat timing or summed IR drop.
-- The hand-off views, `make signoff` end to end and the release run from a clean clone are not run for release 1.1.
+- The top's ECO stage still starts with the router's repair on its own extraction, with its margins (25 ps of setup, 30 ps of hold), because the rounds on the forecast alone lost their first round on the fresh route (-58.9 ps to -172.5 ps, run 70). The rounds on the forecast and the round of pulled gates finish from there, so the margins no longer decide what is signed off.
+- The top's round of pulled gates moves a gate only where its other inputs have slack for the move. On run 73's last end an AND5 that also stood in the south strip stayed (14 ps in hand), so the register crossing's read path still makes one detour through the channel beside H0.
+- The run of `make signoff RELEASE=1` from a clean clone of the release commit is not yet recorded.
 
 ## Release 1.0
 
@@ -153,8 +198,7 @@ Open:
 - The project's own equivalence step has no bad input that fails for the ECO: on each of three damaged ECO netlists the checker gives no answer (exit 2), because the damage shows at the ports only in a walk over a zero tail (`make eco-handler-equiv-bad`, a listed miss). Sign-off's planted fault stands in for that trial.
 - Release 1.0's top was repaired against the router's own extraction, whose margins did not bound its error on every end (up to 47.7 ps of setup on run 60's column branches to H6). The ECO stage now repairs on the forecast's parasitics (Top-level timing, in `runs/`).
 - The forecast reads a few ends up to 26.8 ps (handler) and 12.5 ps (top) worse than sign-off, with sign-off's own SPEF too; the two timers' difference was not traced.
-- In release 1.0 flat timing holds only 0.5 ps of hold at the fast corner in the base revision and 0.03 ps in the ECO revision, on the same top-level path (`pl_hdr[47]` to the ingress), less than the top alone reads. With the ECO handlers the mean clock arrival that the port budgets count from is 0.5 ps earlier (input delay 431.31 ps against 431.81 ps), and the top is frozen in the ECO revision, so the path was not repaired. The top's flow now adds budgets counted from the flat mean arrival beside sign-off's, and flat timing asks 5 ps of hold on every port path. On the release route with today's handler the ECO stage brought the inputs to +10.7 ps flat at FF (run 65); the one top laid out from the tree on with these budgets (run 70) has not closed timing, see Release 1.1.
-- The top laid out with spare cells that hold a scan flop stalls in detailed routing, with about 10,900 to 13,400 M7 shorts over H0 between the hub crossings and H0's leads (runs 62 and 68); without the flops it routes clean (runs 69 and 70).
+- In release 1.0 flat timing holds only 0.5 ps of hold at the fast corner in the base revision and 0.03 ps in the ECO revision, on the same top-level path (`pl_hdr[47]` to the ingress), less than the top alone reads. With the ECO handlers the mean clock arrival that the port budgets count from is 0.5 ps earlier (input delay 431.31 ps against 431.81 ps), and the top is frozen in the ECO revision, so the path was not repaired. The top's flow now adds budgets counted from the flat mean arrival beside sign-off's, and flat timing asks 5 ps of hold on every port path. On the release route with today's handler the ECO stage brought the inputs to +10.7 ps flat at FF (run 65). Release 1.1's top, laid out from the tree on with these budgets, holds +8.88 ps (base) and +9.04 ps (ECO) there.
 - Sign-off's comparison of the top's synthesized netlist with its RTL rests on random simulation for 6 of 54,435 compare points (`u_host_port.write_bytes`). The project's check proves those points (`make top-equiv`), but sign-off's note stands.
 - The mutants that survive sign-off's draw (three notes in the handler's runs, four in the top's) stay in both revisions, with the reason the testbench's notes give.
 - Sign-off's DRC ran on a sample of windows, as it draws them. Markers in the rules that stock blocks break too are not judged.
