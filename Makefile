@@ -244,7 +244,18 @@ handler-equiv: handler-place | libs
 # before u_host_port.write_bytes[0], whose next state sign-off's own
 # comparison leaves to random simulation, of another kind. The damaged run
 # takes about four minutes and is left to make signoff.
+# The damage shows at the ports only after some 1,100 to 1,250 frames of
+# the checker's random runs. In a release run from a clean clone (Release
+# run, in runs/), beside a sign-off run on twelve cores, the job with the
+# default budget of 1,200 s ended after 13 minutes with no answer, where
+# the same job found the difference in 3 to 5 minutes on a lighter
+# machine (frames 1,200 and 1,104). With a budget of 3,600 s, beside a
+# sign-off run, it ran 12.5 minutes against 5 for 1,200 s and found the
+# difference at frame 1,248, so the checker gives its runs more time with
+# a larger budget. The damaged run gets 3,600 s. Whether that holds under
+# every load was not tried.
 TOP_EQUIV_ENV = EQUIV_CLOCKS="clk hclk" EQUIV_BLACKBOXES=dtu_handler
+TOP_EQUIV_BAD_WALL = 3600
 TOP_EQUIV_BAD := $(BUILD_DIR)/ci/equiv-top-bad
 .PHONY: top-equiv top-equiv-bad
 top-equiv: $(TOP_SYNTH)/dtu_top.v | libs
@@ -255,7 +266,7 @@ top-equiv-bad: $(TOP_SYNTH)/dtu_top.v | libs
 	@echo "== dtu_top: a damaged netlist against the RTL, which must differ"
 	@mkdir -p $(TOP_EQUIV_BAD)
 	python3 flow/checks/netlist_fault.py $< 'u_host_port.write_bytes[0]' $(TOP_EQUIV_BAD)/dtu_top.v
-	status=0; $(TOP_EQUIV_ENV) $(call netlist_equiv,dtu_top,$(TOP_EQUIV_BAD)/dtu_top.v,$(TOP_SYNTH)/stages,\
+	status=0; $(TOP_EQUIV_ENV) EQUIV_WALL=$(TOP_EQUIV_BAD_WALL) $(call netlist_equiv,dtu_top,$(TOP_EQUIV_BAD)/dtu_top.v,$(TOP_SYNTH)/stages,\
 	  $(TOP_EQUIV_BAD)/work,$(SS_CELL_LIBS),$(TOP_RTL)) || status=$$?; test $$status -eq 1
 	@echo "== the damaged netlist differs from the RTL, as it must"
 
