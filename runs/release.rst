@@ -36,3 +36,52 @@ In the clone, where no locked folder lies beside the checkout, the lock
 check is not applicable. Two earlier runs from clean clones of ``6de2876``
 and ``a1e68e2`` stopped after 7 and 25 minutes on ordering faults of the
 parallel make, which ``a1e68e2`` and ``8705946`` fixed.
+
+Release 1.1
+-----------
+
+A clean clone of ``34b2fb5``, with the locked limits beside it, ran ``make
+signoff RELEASE=1 SIGNOFF_JOBS=12`` and stopped after 1,984 s with exit 2,
+on the project's own trial of a damaged top netlist (``make
+top-equiv-bad``). The equivalence checker gave no answer (exit 2) where the
+trial needs a difference (exit 1):
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be hresetn=0, rst_n=0: ...
+   netlist_equiv: dtu_top: no proof (exit 2)
+
+The same trial in the working build, on a netlist of the same bytes and the
+same job, found the difference at ``cpl_valid`` in frame 1,200 of its
+random runs and passed in 3 min 23 s. In the clone it ran for 13 minutes
+beside the handler's sign-off run on twelve cores, and its runs did not
+reach that frame. Until it stopped, the clone had passed the handler's
+sign-off run with the release bars (``SIGNOFF PASS dtu_handler: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``, the lock check
+among the 29), the synthesized top against its RTL, the four-state reset
+check with its fault, the walk proofs of both revisions, the handler's scan
+shift and SLVT trials with their bad inputs, the metal-only ECO stage and
+the handler's hand-off views. The top's layout had not begun: with two
+jobs at a time, the handler's sign-off run and the trials held both slots.
+
+The four sign-off configurations then ran with the release bars in the
+working build, on the layouts of the four record runs (handler runs 66 and
+67, top run 73 with each revision's handlers), one at a time for the tops:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_handler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (the clean clone, above)
+   SIGNOFF PASS dtu_handler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (the working build)
+   SIGNOFF PASS dtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dtu_handler_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   (dtu_top_eco: running when this was written)
+
+In each, the record check found every figure within 2% of the records in
+``runs/signoff.csv``, and in the base runs the lock check passed. The ECO
+runs are made from the ECO tree, where no locked folder lies beside the
+checkout. The run of ``make signoff RELEASE=1`` from a clean clone, which
+builds all of this and the project's own checks in one command, is still to
+be made; the damaged-netlist trial that stopped it now has a larger budget
+(commit ``2ba7cff``), and with two jobs at a time the top's layout, the
+longest path to the end of the run, should start as soon as the handler's
+views are written.

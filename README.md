@@ -31,16 +31,21 @@ What changed since release 1.0:
 
 | Level | Revision | Layout | Record run | Release run |
 |---|---|---|---|---|
-| `dtu_handler` | base | run 66 | 28 checks passed | not yet run |
-| `dtu_top` | base | run 73 | 29 passed | not yet run |
-| `dtu_handler` | ECO | run 67, metal-only ECO on run 66 | 29 passed | not yet run |
-| `dtu_top` | ECO | run 73 with the ECO handlers | 29 passed | not yet run |
+| `dtu_handler` | base | run 66 | 28 checks passed | 29 passed, also in a clean clone |
+| `dtu_top` | base | run 73 | 29 passed | 30 passed |
+| `dtu_handler` | ECO | run 67, metal-only ECO on run 66 | 29 passed | 30 passed |
+| `dtu_top` | ECO | run 73 with the ECO handlers | 29 passed | running at this commit |
 
 Release 1.1 is built from a clean clone of its commit with `make signoff
 RELEASE=1`, which lays out both revisions of both levels with the spare and
 metal-only ECO stages, runs the four sign-off configurations with the
 release bars, the project's own checks and the hand-off views. The release
-run from a clean clone is recorded in Release run, in `runs/`, once made.
+column gives the four configurations run with the release bars on the
+record runs' layouts in the working build (the handler's also in a clean
+clone). The one run of `make signoff RELEASE=1` from a clean clone of
+commit `34b2fb5` stopped after 33 minutes on the project's own trial of a
+damaged top netlist, whose checker gave no answer under load; it is to be
+made again (Release run, in `runs/`).
 
 ![Spare cells of the handler](runs/dtu_handler_spares.png)
 
@@ -110,7 +115,7 @@ Open in release 1.1:
 - Spare clusters with their scan flop stalled the top's detailed routing at about 13,400 M7 shorts between the climbs over H0, whatever their distance from the climbs' buffers, and the same placement without spares routed clean; without their flops (820 spares in 41 clusters) the top routes clean. The cause was not traced, so the top's clusters hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
 - The top's ECO stage still starts with the router's repair on its own extraction, with its margins (25 ps of setup, 30 ps of hold), because the rounds on the forecast alone lost their first round on the fresh route (-58.9 ps to -172.5 ps, run 70). The rounds on the forecast and the round of pulled gates finish from there, so the margins no longer decide what is signed off.
 - The top's round of pulled gates moves a gate only where its other inputs have slack for the move. On run 73's last end an AND5 that also stood in the south strip stayed (14 ps in hand), so the register crossing's read path still makes one detour through the channel beside H0.
-- The run of `make signoff RELEASE=1` from a clean clone of the release commit is not yet recorded.
+- Release 1.1 has no release commit yet: `make signoff RELEASE=1` from a clean clone has not run to its end. Its one run (commit `34b2fb5`) stopped on `make top-equiv-bad`, where the equivalence checker gave no answer after 13 minutes beside a sign-off run on twelve cores, though the same job finds the difference in 3 to 13 minutes elsewhere (at frames 1,104 to 1,248 of its random runs). The trial now has a budget of 3,600 s (commit `2ba7cff`); whether that holds under every load was not tried. In that run the top's layout had not begun after 33 minutes, since the trials and the handler's sign-off held both of the two jobs.
 
 ## Release 1.0
 
