@@ -74,7 +74,7 @@ working build, on the layouts of the four record runs (handler runs 66 and
    SIGNOFF PASS dtu_handler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (the working build)
    SIGNOFF PASS dtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS dtu_handler_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
-   (dtu_top_eco: running when this was written)
+   SIGNOFF PASS dtu_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 In each, the record check found every figure within 2% of the records in
 ``runs/signoff.csv``, and in the base runs the lock check passed. The ECO

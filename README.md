@@ -34,7 +34,7 @@ What changed since release 1.0:
 | `dtu_handler` | base | run 66 | 28 checks passed | 29 passed, also in a clean clone |
 | `dtu_top` | base | run 73 | 29 passed | 30 passed |
 | `dtu_handler` | ECO | run 67, metal-only ECO on run 66 | 29 passed | 30 passed |
-| `dtu_top` | ECO | run 73 with the ECO handlers | 29 passed | running at this commit |
+| `dtu_top` | ECO | run 73 with the ECO handlers | 29 passed | 30 passed |
 
 Release 1.1 is built from a clean clone of its commit with `make signoff
 RELEASE=1`, which lays out both revisions of both levels with the spare and
