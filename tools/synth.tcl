@@ -56,6 +56,26 @@ puts "synth: mapping $top"
 synthesize -stages $out/stages
 write_netlist $out/$top.v
 
+# Drop the parameters of black-box instances
+# A black box stands for a hardened level, built with its own parameter
+# values, and the layout's netlist reader takes no parameters. The values
+# dropped are printed for the log.
+if {[llength [dict get $options blackbox]] > 0} {
+  set stream [open $out/$top.v]
+  set netlist [read $stream]
+  close $stream
+  foreach module [dict get $options blackbox] {
+    set pattern "(\\m${module})\\s*#\\((\[^;\]*?)\\)\\s+(\\S+)\\s*\\("
+    foreach {match name values instance} [regexp -all -inline $pattern $netlist] {
+      puts "synth: $instance of $module drops #($values)"
+    }
+    regsub -all $pattern $netlist {\1 \3 (} netlist
+  }
+  set stream [open $out/$top.v w]
+  puts -nonewline $stream $netlist
+  close $stream
+}
+
 # Report
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
