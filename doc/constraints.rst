@@ -419,7 +419,11 @@ levels to the last digit of their totals. ``make correlation`` compares
 the forecast with sign-off on sign-off's 200 worst ends of each session
 and fails if the forecast reads any of them more than 10 ps better, or the
 worst of them more than 10 ps away, than sign-off. ``make correlation-bad``
-takes the router's extraction as the forecast, which must fail.
+takes the router's extraction as the forecast, which must fail. The
+Liberty views of both levels are timed on the same extraction, which the
+hand-off delivers as each level's SPEF, so a parent's sign-off reads a
+handler's arcs and clock insertion delay as the handler's own sign-off
+does.
 
 The tables give the flow's slack minus sign-off's, in ps, on sign-off's
 200 worst setup ends at SS and hold ends at FF (functional mode; the shift

@@ -139,7 +139,7 @@ eco-handler-abstract: eco-handler-final
 
 do-eco-handler-abstract:
 	@echo "== ECO dtu_handler: timing views and abstract"
-	$(call write_views,dtu_handler,$(HANDLER_ECO_RESULTS),$(HANDLER_ECO_LOGS),$(HANDLER_VIEW_SDC))
+	$(call write_views,dtu_handler,$(HANDLER_ECO_RESULTS),$(HANDLER_ECO_LOGS),$(HANDLER_VIEW_SDC),,$(HANDLER_LEFS))
 	@echo "== ECO dtu_handler: the abstract against the base's"
 	cmp $(HANDLER_RESULTS)/dtu_handler.lef $(HANDLER_ECO_RESULTS)/dtu_handler.lef
 	@echo "== the ECO abstract equals the base's"
@@ -170,7 +170,8 @@ eco-top-abstract: eco-top-final
 
 do-eco-top-abstract:
 	@echo "== ECO dtu_top: timing views and abstract"
-	$(call write_views,dtu_top,$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS),$(TOP_VIEW_SDC),$(abspath $(HANDLER_ECO_RESULTS)))
+	$(call write_views,dtu_top,$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS),$(TOP_VIEW_SDC),$(abspath $(HANDLER_ECO_RESULTS)),\
+	  $(CELL_LEFS) $(HANDLER_ECO_RESULTS)/dtu_handler.lef)
 
 # Sign-off of the ECO revision
 # Each configuration is run from the ECO tree's root, which holds the

@@ -90,12 +90,28 @@ HANDLER_VIEW_SDC = $(REPO_DIR)/flow/constraints/dtu_handler.func.sdc
 HANDLER_LOGS = $(BUILD_DIR)/dtu_handler/logs/asap7/dtu_handler/base
 
 # Views of a routed level, one session a corner: $(1) design, $(2) results,
-# $(3) logs, $(4) constraints, and $(5) the folder of the handler's views
-# that a top reads, empty for the handler.
+# $(3) logs, $(4) constraints, $(5) the folder of the handler's views that a
+# top reads, empty for the handler, and $(6) the LEF files.
+# The views are timed on the routed level extracted in sign-off's setting,
+# which the hand-off copies as its parasitics, so a parent's sign-off reads
+# the same delays as the level's own.
+VIEW_SPEF_NAME = 6_final_signoff.spef
+
+# $(call extract_signoff_rc,LEFS,DEF,SPEF,LOG): the open extractor with the
+# kit's rules and via resistance, on one thread
+define extract_signoff_rc
+	RC_LEFS="$(1)" RC_DEF=$(2) RC_SPEF=$(3) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -exit -no_splash -no_init -threads 1 $(REPO_DIR)/flow/scripts/extract_rc.tcl \
+	  > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+endef
 define write_views
+	@echo "== $(1): extraction in sign-off's setting"
+	$(call extract_signoff_rc,$(6),$(2)/6_final.def,$(2)/$(VIEW_SPEF_NAME),$(3)/7_extract.log)
 	@$(foreach corner,$(VIEW_CORNERS),\
 	  echo "== $(1): $(corner) corner view" && \
 	  VIEW_DESIGN=$(1) VIEW_CORNER=$(corner) VIEW_RESULTS=$(abspath $(2)) \
+	  VIEW_SPEF=$(abspath $(2)/$(VIEW_SPEF_NAME)) \
 	  VIEW_LIBS="$(call view_libs,$(view_tag_$(corner)))$(if $(5), $(5)/dtu_handler_$(corner).lib)" \
 	  VIEW_SDC=$(4) \
 	  $(OPENROAD_EXE) -exit -no_splash -no_init $(REPO_DIR)/flow/scripts/timing_view.tcl \
@@ -107,7 +123,7 @@ endef
 .PHONY: handler-abstract
 handler-abstract: handler-final
 	@echo "== dtu_handler: timing views and abstract"
-	$(call write_views,dtu_handler,$(HANDLER_RESULTS),$(HANDLER_LOGS),$(HANDLER_VIEW_SDC))
+	$(call write_views,dtu_handler,$(HANDLER_RESULTS),$(HANDLER_LOGS),$(HANDLER_VIEW_SDC),,$(HANDLER_LEFS))
 
 # Top views for the chip
 # The same per-corner sessions as the handler's, with the handler's view of
@@ -118,7 +134,7 @@ TOP_LOGS = $(BUILD_DIR)/dtu_top/logs/asap7/dtu_top/base
 .PHONY: top-abstract
 top-abstract: top-final
 	@echo "== dtu_top: timing views and abstract"
-	$(call write_views,dtu_top,$(TOP_RESULTS),$(TOP_LOGS),$(TOP_VIEW_SDC),$(HANDLER_VIEW_DIR))
+	$(call write_views,dtu_top,$(TOP_RESULTS),$(TOP_LOGS),$(TOP_VIEW_SDC),$(HANDLER_VIEW_DIR),$(TOP_LEFS))
 
 # Exchange files
 # The router's databases are read back by the open tools as DEF only.
@@ -199,7 +215,8 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 
-# $(call write_handoff,DESIGN,REVISION,RESULTS,LEFS,SLOW_LIBS)
+# $(call write_handoff,DESIGN,REVISION,RESULTS,LEFS,SLOW_LIBS), after the
+# level's views, whose extraction it delivers
 define write_handoff
 	@echo "== $(1), $(2) revision: hand-off views"
 	rm -rf $(HANDOFF_DIR)/$(2)/$(1)
@@ -207,10 +224,7 @@ define write_handoff
 	cp $(3)/6_final.gds $(HANDOFF_DIR)/$(2)/$(1)/$(1).gds
 	cp $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(2)/$(1)/
 	cp $(3)/6_final.v $(HANDOFF_DIR)/$(2)/$(1)/$(1).v
-	RC_LEFS="$(4)" RC_DEF=$(3)/6_final.def RC_SPEF=$(HANDOFF_DIR)/$(2)/$(1)/$(1)_SS.spef \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  openroad -exit -no_splash -no_init -threads 1 $(REPO_DIR)/flow/scripts/extract_rc.tcl \
-	  > $(HANDOFF_DIR)/$(2)/$(1)/logs/extract.log 2>&1 || { tail -5 $(HANDOFF_DIR)/$(2)/$(1)/logs/extract.log; exit 1; }
+	cp $(3)/$(VIEW_SPEF_NAME) $(HANDOFF_DIR)/$(2)/$(1)/$(1)_SS.spef
 	$(foreach corner,$(filter-out SS,$(HANDOFF_CORNERS)),\
 	  cp $(HANDOFF_DIR)/$(2)/$(1)/$(1)_SS.spef $(HANDOFF_DIR)/$(2)/$(1)/$(1)_$(corner).spef;)
 	$(foreach mode,$(HANDOFF_MODES),\

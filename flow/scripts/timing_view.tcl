@@ -12,7 +12,9 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db [file join $results 6_final.odb]
-read_spef [file join $results 6_final.spef]
+
+# Time the level on its extraction in sign-off's setting
+read_spef $::env(VIEW_SPEF)
 
 # Read the functional constraints without the port drivers
 # write_timing_model counts an input's driving cell into every arc from that
