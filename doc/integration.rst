@@ -109,7 +109,7 @@ TT       typical, 0.70 V, 25 C    power and static IR drop
 ======== ======================== ============================================
 
 ASAP7 has one extraction rule set, so the three SPEF files hold the same
-extraction.
+extraction. The Liberty views were timed on that extraction.
 The uncertainties and derates are under Clocks, resets and crossings in the
 Bouar-DTU specification.
 
