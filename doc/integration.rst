@@ -316,7 +316,7 @@ Checkpoint entries
 ~~~~~~~~~~~~~~~~~~
 
 With ``NUM_SLOTS`` = 8 each slot has 32 entries, so one slot covers packed
-offsets below 64 times the interval. Choose the smallest interval that
+offsets below 32 times the interval. Choose the smallest interval that
 covers your largest message. Entry ``k`` describes the walk at packed
 position ``k`` times the interval: the block that holds that byte, its start
 and its row's start as offsets from the message base, the bytes left in the
@@ -352,10 +352,10 @@ start of plane ``k``. Its block and row offsets are both ``k * 524,288``,
 the bytes left are 64, and the indices are 0, 0 and ``k``. A packet's seek
 then takes at most 63 steps, each a whole row.
 
-Factored as 2,048 x 64 x 1 instead, each interval would hold a single row,
-and a seek could need 2,047 block steps. In a stream of 4 KiB packets a
-handler has about 512 cycles for each packet, so such a seek would bring the
-rate far below 51.2 GB/s.
+Factored as 2,048 x 64 x 1 instead, a row would hold 128 KiB and each
+interval two rows, so a seek could need a row step and then 2,047 block
+steps. In a stream of 4 KiB packets a handler has about 512 cycles for each
+packet, so such a seek would bring the rate far below 51.2 GB/s.
 
 Errors
 ~~~~~~

@@ -53,7 +53,7 @@ What a reset of one domain alone does:
   cleared. The host credit counter is zero, so after the reset the host
   returns its whole buffer depth. After the reset the block returns its
   whole fill buffer depth (4) on ``ck_credit``, one pulse a cycle. AHB-Lite
-  accesses to core registers get an ERROR response while the core is in
+  accesses that cross to the core get an ERROR response while the core is in
   reset. A register write that was crossing when the reset began takes
   effect completely or not at all.
 * ``hresetn`` alone: the slot staging registers and the AHB-Lite slave are
@@ -120,6 +120,7 @@ Payload stream
 ~~~~~~~~~~~~~~
 
 A beat is transferred in a cycle with ``pl_valid`` and ``pl_ready`` high.
+The sender may lower ``pl_valid`` again before its beat is transferred.
 A packet is a sequence of beats from one with ``pl_first`` to one with
 ``pl_last`` (a one-beat packet has both). ``pl_ready`` does not depend on
 ``pl_valid`` in the same cycle. While no handler is free, ``pl_ready`` is low
@@ -149,9 +150,11 @@ Checkpoint fill link
 ~~~~~~~~~~~~~~~~~~~~
 
 A fill is transferred in a cycle with ``ck_valid`` high. The sender holds
-credits: after ``rst_n`` rises the block returns 4 credits on ``ck_credit``
-(one pulse a cycle), and one more each time a fill leaves its buffer. The
-sender must not send a fill without a credit. Fill format (``ck_data``):
+credits and must not send a fill without one. After ``rst_n`` rises the block
+returns 4 credits, with ``ck_credit`` high at the 4th to 7th rising edges of
+``clk``. Then it returns one credit each time a fill leaves its buffer, and a
+refused fill leaves it too. A fill's credit comes at most 10 cycles after the
+fill, also while packets flow. Fill format (``ck_data``):
 
 ========= ============ =====================================================
 Bits      Field        Meaning
@@ -186,19 +189,23 @@ flags by a commit to that slot, and every flag by a write to ``INTERVAL``.
 A fill and a packet can meet on one entry. The table read of a packet always
 wins over a fill, and a packet sees the entry as it is at its read. A fill
 that is still pending in a handler when the packet reads is not seen by that
-packet. Fills are written in the order they arrive. A fill that crosses a
-commit to its slot or a write to ``INTERVAL`` in the core can be stored
-before or after the clear. The producer must fill a slot again after
-committing it.
+packet. Every packet whose first beat is transferred 16 or more cycles after
+the ``ck_credit`` pulse that returns a fill's credit sees that fill. Fills are
+written in the order they arrive. A fill that crosses a commit to its slot or
+a write to ``INTERVAL`` in the core can be stored before or after the clear,
+and a fill sent after the AHB-Lite response of that commit or write is kept.
+The producer must fill a slot again after committing it.
 
 Host scatter writes
 ~~~~~~~~~~~~~~~~~~~
 
 The block issues a write in a cycle with ``hw_valid`` high and spends one
 credit. It issues nothing without a credit. The credit counter is zero after
-``rst_n`` and counts one up for each ``hw_credit`` pulse, so the host
-returns its buffer depth after reset and one credit for each write it
-retires. There is no ready signal.
+``rst_n`` and counts one credit in every ``clk`` cycle in which ``hw_credit``
+is high, so the host returns its buffer depth after reset and one credit for
+each write it retires. The counter holds at most 4,095 credits. A credit
+returned while it is at 4,095 is dropped, so a host deeper than 4,095 writes
+uses 4,095 of them. There is no ready signal.
 
 A write never crosses a 64-byte host boundary. ``hw_addr`` is the host
 address of the write's first byte. Byte ``b`` (host address ``hw_addr + b``)
@@ -212,6 +219,13 @@ Within a packet, writes leave in ascending packed order. Writes of different
 packets can interleave in any order, also when two handlers write one host
 address: then the order of the two writes is free.
 
+The writes of the eight handlers (H0 to H7, ``u_handler0`` to
+``u_handler7``) are merged in stages on their way to the port. Every merge
+stage serves its waiting inputs in turn, so every request is served, and the
+shares of the port among the handlers under overload are otherwise free.
+Under overload H0 and H7 get about a quarter of the writes each, and H3 and
+H6 about a thirty-sixth.
+
 Completions
 ~~~~~~~~~~~
 
@@ -220,22 +234,34 @@ of enabled bytes to its message's counter. When the sum equals the message's
 ``MSG_BYTES`` register, ``cpl_valid`` is high for one cycle with ``cpl_msg``
 set to the message, in the cycle after ``hw_valid`` of that write, and the
 counter restarts from zero. A sum above ``MSG_BYTES`` raises no completion
-and keeps counting. Only one write reaches the host port each cycle, so
+and keeps counting. The counter is 32 bits wide, like ``MSG_BYTES``, and
+wraps at 2^32. Only one write reaches the host port each cycle, so
 two messages never complete in one cycle. ``MSG_BYTES`` = 0 disables the
 message's completion. A write to ``MSG_BYTES`` clears the message's counter.
+A host write that meets such a write of its message can be counted before
+or after the clear.
 
 AHB-Lite registers
 ------------------
 
 The slave accepts 32-bit accesses (``ahb_hsize`` = 2) to word-aligned
-addresses. Any other size, an unaligned or unmapped address, a write to a
-read-only register, or a refused commit gets a two-cycle ERROR response.
-IDLE and BUSY transfers get a zero-wait OKAY response. Slot staging
-registers are in the ``hclk`` domain and answer with no wait state. Every
-other access crosses to the core with a request and acknowledge handshake
-and has wait states, about three ``hclk`` cycles and four ``clk`` cycles.
-While the core is in reset, an access to a core register gets an ERROR
+addresses. Any other size, an unaligned or unmapped address, or a write to a
+read-only register gets a two-cycle ERROR response at once, and a refused
+commit gets one after it has crossed to the core. IDLE and BUSY transfers get
+a zero-wait OKAY response. Registers in the ``hclk`` domain answer with no
+wait state. Every other access to a core register, except a read of
+``SLOT_COMMIT``, crosses to the core with a request and acknowledge
+handshake and has wait states. At the clock periods under Clocks and resets,
+a core access has at most 10 wait states before its response, and a commit
+at most 42. After a fabric reset that cut a commit, the core finishes that
+commit before it takes the next access. The first core access after such a
+reset has at most 29 wait states, or 58 if it is a commit.
+
+While the core is in reset, an access that would cross gets an ERROR
 response, and a request that was waiting is dropped with an ERROR response.
+After ``rst_n`` rises, ``CORE_STATUS`` bit 0 reads 1 in every read whose
+address phase starts 2 ``clk`` cycles plus 4 ``hclk`` cycles (12.5 ns) or
+more later.
 
 ========== ==================== ====== ==== ================================
 Address    Register             Domain Acc  Contents
@@ -253,7 +279,11 @@ Address    Register             Domain Acc  Contents
 0x10C +    SLOT_S0, SLOT_S1,    hclk   RW   signed strides s0, s1, s2 in
 0x20*s     SLOT_S2                          bytes, at +0xC, +0x10, +0x14
 0x118 +    SLOT_COMMIT          core   WO   write any value: commit the
-0x20*s                                      staged slot ``s``
+0x20*s                                      staged slot ``s``. A read
+                                            returns 0 with OKAY and no
+                                            wait state, also while the
+                                            core is in reset, and commits
+                                            nothing.
 0x400 +    MSG_BASE_LO          core   RW   host base address [31:0]
 0x10*m
 0x404 +    MSG_BASE_HI          core   RW   [15:0] host base address
@@ -262,9 +292,15 @@ Address    Register             Domain Acc  Contents
 0x10*m
 ========== ==================== ====== ==== ================================
 
-An ``INTERVAL`` write of a value outside 6 to 24 gets an ERROR response and
-changes nothing. Reads of reserved bits return zero. ``ERR_FLAGS`` bit ``k``
-is set by error code ``k`` and cleared by writing 1 to it. Error codes:
+An ``INTERVAL`` write ignores bits 31:5. If bits 4:0 are outside 6 to 24, it
+gets an ERROR response and changes nothing. ``INTERVAL`` reads 0 after
+``rst_n``, and until it is written the interval is 1 byte, so a packet's
+entry is its offset. Reads of reserved bits return zero. The slot registers
+of slots ``NUM_SLOTS`` to 7 are unmapped. A packet uses its message's base
+address as it was when its first beat entered the block.
+
+``ERR_FLAGS`` bit ``k`` is set by error code ``k`` and cleared by writing 1
+to it. A write to ``ERR_FLAGS`` leaves ``ERR_LAST`` unchanged. Error codes:
 
 ==== ================================================================
 Code Event
@@ -279,8 +315,8 @@ Code Event
 ==== ================================================================
 
 If several errors occur in one cycle, every flag is set and ``ERR_LAST``
-takes the one from the lowest handler number, then code 6, then code 5.
-Code 5 does not update ``ERR_LAST``.
+takes the one from the lowest handler number, then code 6. Code 5 does not
+update ``ERR_LAST``.
 
 Descriptor slots
 ----------------
@@ -309,13 +345,13 @@ A row holds ``(c0 - 1)*b0 + b1`` bytes, the last row of a plane
 datatype ``c2`` planes.
 
 Software writes the six staging registers of a slot and then
-``SLOT_COMMIT``. The commit is refused with an ERROR response, and the slot
-keeps its old contents, when:
+``SLOT_COMMIT``. The commit is refused with an ERROR response when:
 
 * a count is zero,
 * ``b0`` = 0, or
 * ``c0`` = 1 and ``b1`` or ``b2`` is zero.
 
+A refused commit changes nothing, the slot's checkpoint flags included.
 These rules refuse every descriptor of zero total size, and they keep every
 zero-length block between two blocks with data, or at the datatype's end.
 ``c0`` = 4, ``b0`` = 64, ``b1`` = 0 is accepted and gives one zero-length
@@ -349,15 +385,19 @@ For a packet with slot ``s``, offset ``T`` and length ``L`` the handler:
    its packed start plus its length is at most ``T``, and the seek then
    passes it. At the start of a row it passes the whole row in one step if
    the row ends at or before ``T``, and at the start of a plane it passes the
-   whole plane in one step if the plane ends at or before ``T``. Zero-length
-   blocks are passed like others.
+   whole plane in one step if the plane ends at or before ``T``. A walk in
+   the first block of a row (``idx0`` = 0) is at the row's start, and one in
+   the first block of a plane (``idx0`` = ``idx1`` = 0) at the plane's
+   start, also where its entry lies inside that block. Zero-length blocks
+   are passed like others.
 4. Writes the packet's bytes. For each block from the current one on, the
    bytes of the block that lie in ``[T, T + L)`` go to the block's host
    address plus their distance from the block's packed start, split at every
    64-byte host boundary, one host write per piece, in ascending order.
-5. After the block that holds byte ``T + L - 1``, if the next block has zero
-   length, writes it too as a zero-length write. A zero-length block belongs
-   to the packet that holds the byte before it.
+5. Writes every zero-length block whose preceding byte lies in
+   ``[T, T + L)`` as one zero-length write, in its place among the packet's
+   writes. So every zero-length block, also one inside a packet, gets one
+   zero-length write, from the packet that holds the byte before it.
 6. If the datatype ends before byte ``T + L - 1``, the remaining bytes are
    dropped and code 4 is logged. A packet that starts beyond the datatype
    writes nothing and logs code 4.
