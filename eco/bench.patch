@@ -1,8 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index bf0f256..ff92ceb 100644
+index d8d6a6e..4ec83b9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -36,7 +36,10 @@ Run                      What it checks
+@@ -40,7 +40,10 @@ Run                      What it checks
  ``test=ckpt_skip``       packets that start one byte before, at and after block
                           and row boundaries, with the latency bound
  ``test=zero_len``        zero-length row and plane tails, and every write
@@ -13,8 +13,8 @@ index bf0f256..ff92ceb 100644
 +                         that holds one, with the latency bound
  ``test=credits_fills``   host depth 1, withheld credits, fills during traffic,
                           fills streaming against packet lookups, every table
-                          entry read after a clear that follows its fill
-@@ -82,6 +85,54 @@ A handler that never finishes a packet that writes nothing is not seen by
+                          entry read after a clear that follows its fill, and
+@@ -117,6 +120,54 @@ A handler that never finishes a packet that writes nothing is not seen by
  the write checks. ``check_handlers_free`` therefore sends one blocking packet
  per handler with credits held and fails unless all eight are taken.
  
@@ -192,10 +192,10 @@ index 9eb2ea7..18d697b 100644
            idx0++;
            block_off += slot.s0;
 diff --git a/tb/dtu_tb.sv b/tb/dtu_tb.sv
-index 93c6c81..264257c 100644
+index 0b37156..3f5da91 100644
 --- a/tb/dtu_tb.sv
 +++ b/tb/dtu_tb.sv
-@@ -129,6 +129,9 @@ module dtu_tb;
+@@ -145,6 +145,9 @@ module dtu_tb;
    bit [64:0] length_seen;
    int        latency_worst;
    int        latency_checked;
@@ -205,7 +205,7 @@ index 93c6c81..264257c 100644
  
    // Measure the throughput window
    longint    window_start;
-@@ -302,6 +305,9 @@ module dtu_tb;
+@@ -318,6 +321,9 @@ module dtu_tb;
        note($sformatf("packet %0d msg %0d slot %0d offset %0d length %0d beats %0d: %0d writes, error %0d, seek %0d", packet.id,
                       packet.msg, packet.slot, packet.offset, packet.length, packet.beats, packet.writes.size(), packet.error,
                       packet.seek_steps));
@@ -215,7 +215,7 @@ index 93c6c81..264257c 100644
      if (packet.length_error)
        model.log_packet_error(6, packet.msg);
      if (packet.error != 0)
-@@ -397,6 +403,12 @@ module dtu_tb;
+@@ -420,6 +426,12 @@ module dtu_tb;
      if (credit_auto)
        credit_due.push_back(clk_edges + rand_range(0, credit_delay_max));
  
@@ -228,7 +228,7 @@ index 93c6c81..264257c 100644
      bytes = $countones(hw_be);
  
      // match a packet's next write
-@@ -1210,11 +1222,141 @@ module dtu_tb;
+@@ -1234,11 +1246,141 @@ module dtu_tb;
      wait_idle();
      check_errors();
  
@@ -371,8 +371,8 @@ index 93c6c81..264257c 100644
    // Stream fills into cleared entries while packets look up slot 2
    // Packets of one to four beats move the lookups through every phase of
    // the link's fill pairs. A handler that loses a fill leaves the link
-@@ -2266,6 +2408,9 @@ module dtu_tb;
-     credits_given = 0;
+@@ -2422,6 +2564,9 @@ module dtu_tb;
+     credits_held = 0;
      writes_seen = 0;
      length_seen = '0;
 +    seek_tails_seen = '0;
@@ -381,7 +381,7 @@ index 93c6c81..264257c 100644
      latency_worst = 0;
      latency_checked = 0;
      window_start = 64'h7FFF_FFFF_FFFF_FFFF;
-@@ -2338,7 +2483,12 @@ module dtu_tb;
+@@ -2494,7 +2639,12 @@ module dtu_tb;
        "workload": run_workload();
        "random": run_random();
        "ckpt_skip": run_ckpt_skip();
@@ -392,6 +392,6 @@ index 93c6c81..264257c 100644
 +          run_zero_skip();
 +      end
 +      "zero_skip": run_zero_skip();
-       "credits_fills": run_credits_fills();
-       "errors": run_errors();
-       "ahb": run_ahb();
+       "credits_fills": begin
+         run_credits_fills();
+         run_host_depth();

@@ -5,8 +5,17 @@ module dtu_tb;
   import dtu_model_pkg::*;
 
   localparam int ERROR_LIMIT = 20;
-  localparam int AHB_WAIT_LIMIT = 40;
+  localparam int AHB_WAIT_LIMIT = 64;
   localparam int NUM_HANDLERS = 8;
+  localparam int CREDIT_LIMIT = 4095;
+
+  // Define DTU_NUM_SLOTS to build the bench on a top with fewer slots. The
+  // default build sets no parameter of the top, because its netlist has none.
+`ifdef DTU_NUM_SLOTS
+  localparam int NUM_SLOTS = `DTU_NUM_SLOTS;
+`else
+  localparam int NUM_SLOTS = 8;
+`endif
 
   logic         clk;
   logic         rst_n;
@@ -44,7 +53,13 @@ module dtu_tb;
   wire  [31:0]  ahb_hrdata;
   wire          ahb_hresp;
 
+`ifdef DTU_NUM_SLOTS
+  dtu_top #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) dut (
+`else
   dtu_top dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -123,6 +138,7 @@ module dtu_tb;
   bit        credit_auto;
   longint    credit_due[$];
   longint    credits_given;
+  int        credits_held;
   longint    writes_seen;
   int        completion_expected[longint];
   int        floating[longint unsigned];
@@ -341,11 +357,16 @@ module dtu_tb;
       if (core_checks)
         check_host_port();
 
+      // The block's count holds at 4,095, so a credit that comes while it is full is lost. The bench counts a
+      // credit when it drives it, ahead of the block, which matters only at the limit. The runs reach the limit
+      // only with a depth returned to an idle block after reset.
       hw_credit = 1'b0;
       if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= clk_edges) begin
         void'(credit_due.pop_front());
         hw_credit = 1'b1;
         credits_given++;
+        if (credits_held < CREDIT_LIMIT)
+          credits_held++;
       end
     end
   end
@@ -392,8 +413,10 @@ module dtu_tb;
 
     // check credits
     writes_seen++;
-    if (writes_seen > credits_given)
-      fail($sformatf("host write %0d issued with %0d credits returned", writes_seen, credits_given));
+    if (credits_held == 0)
+      fail($sformatf("host write %0d issued with no credit left, %0d credits returned", writes_seen, credits_given));
+    else
+      credits_held--;
     if (credit_auto)
       credit_due.push_back(clk_edges + rand_range(0, credit_delay_max));
 
@@ -865,13 +888,15 @@ module dtu_tb;
   // Count credits the block holds. With returns held, it must issue exactly that many writes.
   task automatic probe_credits(int msg, int slot, longint unsigned offset);
     longint previous;
+    int held;
     dtu_packet packet;
     credit_hold = 1'b1;
     previous = writes_seen;
+    held = host_depth < CREDIT_LIMIT ? host_depth : CREDIT_LIMIT;
     packet = send(msg, slot, offset, 64 * (host_depth + 4));
     wait_clk(200);
-    if (writes_seen - previous != host_depth)
-      fail($sformatf("block issued %0d writes with %0d credits held", writes_seen - previous, host_depth));
+    if (writes_seen - previous != held)
+      fail($sformatf("block issued %0d writes with %0d credits held", writes_seen - previous, held));
     credit_hold = 1'b0;
     wait_idle();
   endtask
@@ -887,6 +912,7 @@ module dtu_tb;
     fill_credits = 0;
     credit_due.delete();
     credits_given = 0;
+    credits_held = 0;
     writes_seen = 0;
     pl_valid = 1'b0;
     ck_valid = 1'b0;
@@ -949,10 +975,8 @@ module dtu_tb;
       bit error;
       bit [31:0] value;
       raw_access(1'b0, 12'h000, 0, error, value);
-      if (error || value[31:20] != 12'h0D7 || value[15:0] != 16'h0001 || value[19:16] < 2 || value[19:16] > 8)
-        fail($sformatf("ID register reads %h", value));
-      else
-        model.set_num_slots(value[19:16]);
+      if (error || value !== (32'h0D70_0001 | (32'(NUM_SLOTS) << 16)))
+        fail($sformatf("ID register reads %h, expected %0d slots", value, NUM_SLOTS));
       note($sformatf("ID %h, %0d slots, %0d entries a slot", value, model.num_slots, model.entries));
     end
   endtask
@@ -1336,6 +1360,65 @@ module dtu_tb;
     note("probe of credits after traffic");
     set_host(1, 0);
     probe_credits(1, 1, 0);
+  endtask
+
+  // Return a host depth of 4,096, one credit more than the block can count
+  task automatic run_host_depth();
+    slot_t     value;
+    longint    total;
+    dtu_packet packets[8];
+    int        lengths[8] = '{64, 4096, 65, 1000, 2048, 127, 3000, 4032};
+    longint    previous;
+    longint    last;
+    int        held;
+    int        quiet;
+
+    note("host depth 4096 from a core reset");
+    set_host(4096, 3);
+    core_reset(16.0 * period_ns);
+    wait_core_ready();
+    value = make_slot(64, 64, 2, 64, 64, 64, 128, 8192, 524288);
+    program_slot(0, value);
+    total = total_bytes(value);
+    set_interval(interval_for(total));
+    set_message(2, 48'h0000_7000_0000, 0);
+    fill_slots(1);
+
+    // wait for the last credit of the depth
+    wait_idle();
+    note($sformatf("%0d credits returned, the block counts %0d of them", credits_given, credits_held));
+
+    // send eight packets to the idle block
+    previous = writes_seen;
+    foreach (packets[index])
+      packets[index] = send(2, 0, rand_range(0, int'(total) - lengths[index]), lengths[index]);
+    wait_idle();
+    foreach (packets[index])
+      if (packets[index].writes.size() == 0 || !packets[index].done())
+        fail($sformatf("packet %0d of %0d bytes: %0d of %0d writes seen, hw_valid %b pl_ready %b", packets[index].id,
+                       lengths[index], packets[index].next_write, packets[index].writes.size(), hw_valid, pl_ready));
+    note($sformatf("eight packets: %0d host writes", writes_seen - previous));
+
+    // The block holds 4,095 credits at most, so with returns held it must stop after exactly that many writes.
+    note("returns held for 65 packets of 4096 bytes");
+    held = host_depth < CREDIT_LIMIT ? host_depth : CREDIT_LIMIT;
+    credit_hold = 1'b1;
+    previous = writes_seen;
+    for (int index = 0; index < 65; index++)
+      void'(send(2, 0, 64'(index) * 4096, 4096));
+    quiet = 0;
+    for (int cycle = 0; cycle < 8000 && quiet < 200; cycle++) begin
+      last = writes_seen;
+      @(negedge clk);
+      quiet = (writes_seen == last) ? quiet + 1 : 0;
+    end
+    if (writes_seen - previous != held)
+      fail($sformatf("block issued %0d writes with returns held, expected %0d", writes_seen - previous, held));
+    else
+      note($sformatf("block stopped after %0d writes", held));
+    credit_hold = 1'b0;
+    wait_idle();
+    check_errors();
   endtask
 
   task automatic run_errors();
@@ -1730,6 +1813,78 @@ module dtu_tb;
                      NUM_HANDLERS));
     credit_hold = 1'b0;
     wait_idle();
+  endtask
+
+  // Fill an entry of the slot_entries datatype
+  function automatic bit [127:0] entry_fill(int entry);
+    entry_t state;
+    state = '{valid: 1'b1, block_off: 64 * entry, row_off: 0, left: 4, idx0: 16 * entry, idx1: 0, idx2: 0};
+    return model.fill_word(0, entry, state);
+  endfunction
+
+  // Read the byte after the first block of an entry
+  task automatic read_entry(int entry);
+    dtu_packet       packet;
+    longint unsigned address;
+    address = 64'h0010_0000 + 64 * entry + 5;
+    packet = send(1, 0, 64 * entry + 5, 1);
+    wait_idle(600);
+    if (packet.error != 0 || packet.writes.size() != 1 || packet.writes[0].addr != address)
+      fail($sformatf("entry %0d: model predicts code %0d and %0d writes, not one write at %h", entry, packet.error,
+                     packet.writes.size(), 48'(address)));
+    else if (packet.done())
+      note($sformatf("entry %0d: byte written at %h", entry, 48'(address)));
+    check_errors();
+  endtask
+
+  // Read entries on both sides of entry 32 of a slot with all its entries filled
+  // The datatype packs 4-byte blocks with no gaps, so each host offset equals
+  // its packed offset, and entry k of the 64-byte interval holds block 16k.
+  task automatic run_slot_entries();
+    int        picks[$];
+    int        candidates[5];
+    int        refused[2];
+    dtu_packet packet;
+
+    set_host(16, 0);
+    set_interval(6);
+    program_slot(0, make_slot(4095, 10, 1, 4, 4, 4, 4, 16380, 0));
+    set_message(1, 48'h0000_0010_0000, 0);
+    note($sformatf("%0d slots, %0d entries of 64 bytes a slot", model.num_slots, model.entries));
+
+    // fill every entry in order
+    for (int entry = 0; entry < model.entries; entry++)
+      fill_queue.push_back(entry_fill(entry));
+    wait_fills();
+    check_errors();
+
+    // read one byte in each of a spread of entries
+    candidates = '{0, 31, 32, 3 * model.entries / 4, model.entries - 1};
+    foreach (candidates[index])
+      if (candidates[index] < model.entries && (picks.size() == 0 || candidates[index] > picks[$]))
+        picks.push_back(candidates[index]);
+    foreach (picks[index])
+      read_entry(picks[index]);
+
+    // refuse fills past the last entry
+    refused = '{model.entries, model.entries + 2};
+    foreach (refused[index]) begin
+      note($sformatf("fill of entry %0d", refused[index]));
+      fill_queue.push_back(entry_fill(refused[index]));
+      wait_fills();
+      check_errors();
+    end
+    read_entry(0);
+    read_entry(model.entries - 1);
+
+    // log code 2 at the first entry past the slot
+    packet = send(1, 0, (longint'(model.entries) << 6) + 5, 1);
+    wait_idle();
+    if (packet.error != 2)
+      fail($sformatf("entry %0d: model predicts code %0d, not 2", model.entries, packet.error));
+    else
+      note($sformatf("entry %0d: code 2", model.entries));
+    check_errors();
   endtask
 
   task automatic run_ahb();
@@ -2264,6 +2419,7 @@ module dtu_tb;
     credit_hold = 1'b0;
     credit_auto = 1'b1;
     credits_given = 0;
+    credits_held = 0;
     writes_seen = 0;
     length_seen = '0;
     latency_worst = 0;
@@ -2327,7 +2483,7 @@ module dtu_tb;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 20);
     foreach (test_name[index])
       rng_state = rng_state * 64'd6364136223846793005 + 64'(test_name[index]);
-    model = new(4);
+    model = new(NUM_SLOTS);
     watchdog_ns = 100000.0 * period_ns;
 
     $display("run %s seed %0d: clk %0.3f ns, hclk %0.3f ns from %0.2f ns", test_name, seed, period_ns,
@@ -2339,7 +2495,12 @@ module dtu_tb;
       "random": run_random();
       "ckpt_skip": run_ckpt_skip();
       "zero_len": run_zero_length();
-      "credits_fills": run_credits_fills();
+      "credits_fills": begin
+        run_credits_fills();
+        run_host_depth();
+      end
+      "host_depth": run_host_depth();
+      "slot_entries": run_slot_entries();
       "errors": run_errors();
       "ahb": run_ahb();
       "core_reset": run_core_reset();

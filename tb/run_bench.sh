@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Build the top-level testbench once and run every run
-# Pass a build folder to use one other than build/tb/bench
+# Pass a build folder to use one other than build/tb/bench, and runs after it
+# to run only those
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,10 +24,17 @@ runs=(
   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
   "+test=review"
 )
+if [ $# -gt 1 ]; then
+  runs=("${@:2}")
+fi
+
+# BENCH_FILES names another file list, BENCH_DEFINES adds Verilator options
+files=${BENCH_FILES:-tb/bench.f}
+read -r -a defines <<< "${BENCH_DEFINES:-}"
 
 # build
-echo "building the bench in $work"
-if ! verilator --binary --timing -Wno-fatal -j 4 --top-module dtu_tb -f tb/bench.f \
+echo "building the bench in $work from $files ${defines[*]}"
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module dtu_tb "${defines[@]}" -f "$files" \
     -Mdir "$work/obj" -o dtu_tb >"$work/build.log" 2>&1; then
   tail -n 30 "$work/build.log"
   echo "build failed"

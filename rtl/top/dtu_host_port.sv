@@ -30,6 +30,7 @@ module dtu_host_port #(
   logic                   credit_in;
   logic [CREDIT_BITS-1:0] credits;
   logic                   has_credit;
+  logic                   credits_full;
   logic                   issue;
   logic                   out_valid;
   logic                   out_clk;
@@ -41,7 +42,10 @@ module dtu_host_port #(
   logic [6:0]             enabled_bytes;
 
   // count host credits
+  // The count holds at its largest value, so a credit beyond it goes unused
+  // and the count never wraps.
   assign has_credit = credits != '0;
+  assign credits_full = &credits;
   assign issue = merged_valid && has_credit;
 
   // The final merge takes its ready straight from the credit count beside
@@ -85,7 +89,7 @@ module dtu_host_port #(
       credits <= '0;
     end else begin
       credit_in <= hw_credit;
-      credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(issue);
+      credits <= credits + CREDIT_BITS'(credit_in && !credits_full) - CREDIT_BITS'(issue);
     end
   end
 

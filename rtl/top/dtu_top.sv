@@ -214,7 +214,9 @@ module dtu_top #(
   );
 
   // instantiate the handlers
-  dtu_handler u_handler0 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -249,7 +251,9 @@ module dtu_top #(
     .err_msg    (err_msg[0])
   );
 
-  dtu_handler u_handler1 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -284,7 +288,9 @@ module dtu_top #(
     .err_msg    (err_msg[1])
   );
 
-  dtu_handler u_handler2 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler2 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -319,7 +325,9 @@ module dtu_top #(
     .err_msg    (err_msg[2])
   );
 
-  dtu_handler u_handler3 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler3 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -354,7 +362,9 @@ module dtu_top #(
     .err_msg    (err_msg[3])
   );
 
-  dtu_handler u_handler4 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler4 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -389,7 +399,9 @@ module dtu_top #(
     .err_msg    (err_msg[4])
   );
 
-  dtu_handler u_handler5 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler5 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -424,7 +436,9 @@ module dtu_top #(
     .err_msg    (err_msg[5])
   );
 
-  dtu_handler u_handler6 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler6 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -459,7 +473,9 @@ module dtu_top #(
     .err_msg    (err_msg[6])
   );
 
-  dtu_handler u_handler7 (
+  dtu_handler #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_handler7 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
