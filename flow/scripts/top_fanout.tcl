@@ -97,6 +97,18 @@ proc top_in_hub {x y box} {
   lassign $box x1 y0 y1
   return [expr {$x < $x1 && $y >= $y0 && $y < $y1}]
 }
+# Find where a crossing would climb straight, midway between its driver
+# and the mean of its loads, in um
+proc top_crossing_x {driver loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum 0.0
+  foreach iterm $loads {
+    set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 0]}]
+  }
+  set loads_x [expr {$sum / [llength $loads]}]
+  set driver_x [lindex [[$driver getInst] getLocation] 0]
+  return [expr {0.5 * ($driver_x + $loads_x) / $dbu}]
+}
 set crossing {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
@@ -133,9 +145,9 @@ foreach net [$block getNets] {
     continue
   }
   if {$driver_place eq "hub" && [llength $south_loads] > 0} {
-    lappend crossing [list $net down $south_loads]
+    lappend crossing [list $net down $south_loads [top_crossing_x $driver $south_loads]]
   } elseif {$driver_place eq "south" && [llength $hub_loads] > 0} {
-    lappend crossing [list $net up $hub_loads]
+    lappend crossing [list $net up $hub_loads [top_crossing_x $driver $hub_loads]]
   }
 }
 
@@ -248,8 +260,27 @@ set all_lanes {}
 foreach request $requests x_um $request_lanes {
   lappend all_lanes [list request $request $x_um]
 }
+# Give each direction's crossings its lanes in the order of where they
+# would climb
+# In the nets' own order a crossing could climb at the far end of H0: the
+# core reset left its synchronizer at x = 104 um, climbed at x = 8 um and
+# came back 150 um through the hub to the host port's valid gate, 131 ps
+# short of setup at hw_valid after the repair (top run 74). Sorting all
+# crossings over all lanes (run 75) put down crossings beside leads whose
+# climbs then crossed over H0, where M7 cannot jog, and shorted along its
+# whole height. Each direction therefore keeps the lanes that the nets'
+# order gives it, and only its nets are sorted over them.
+set lanes_by_direction [dict create up {} down {}]
+set crossings_by_direction [dict create up {} down {}]
 foreach entry $crossing x_um [lrange $lanes 0 [expr {$lane_count - 1}]] {
-  lappend all_lanes [list crossing $entry $x_um]
+  dict lappend lanes_by_direction [lindex $entry 1] $x_um
+  dict lappend crossings_by_direction [lindex $entry 1] $entry
+}
+foreach direction {up down} {
+  foreach entry [lsort -real -index 3 [dict get $crossings_by_direction $direction]] \
+    x_um [lsort -real [dict get $lanes_by_direction $direction]] {
+    lappend all_lanes [list crossing [lrange $entry 0 2] $x_um]
+  }
 }
 set track_count [llength $free_tracks]
 set lane_total [llength $all_lanes]
