@@ -104,8 +104,10 @@ bench:
 	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-bench
 
 # Each level is built to GDS and its views before its sign-off run, and the
-# top is built on the handler's views.
-signoff-handler: handler-abstract
+# top is built on the handler's views. The handler's bench is the top's
+# bench around the top's synthesized netlist, the top as it is built around
+# the hardened handler.
+signoff-handler: handler-abstract synth-top
 	@echo "== dtu_handler: sign-off"
 	$(SIGNOFF_FULL) signoff/dtu_handler.toml
 
@@ -170,6 +172,7 @@ include flow/checks/walk_forms.mk
 include flow/checks/masks.mk
 include eco/eco.mk
 include eco/bench.mk
+include tb/bench.mk
 
 # Order of make signoff
 # Each check waits for the layout or the sign-off run whose results it
@@ -283,14 +286,14 @@ early-handler-placed: $(HANDLER_PLACED_DEF)
 # synthesized top with the RTL, early sign-off of both levels and the
 # floorplan checks.
 .PHONY: ci ci-function
-ci-function:
+ci-function: synth-top
 	@echo "== function checks of both levels"
 	$(SIGNOFF) signoff/dtu_handler.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-handler
 	$(SIGNOFF) signoff/dtu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/ci/function-top
 
 ci: ci-function walk-proof handler-place handler-placed-check handler-placed-check-bad handler-equiv \
   top-equiv early-handler-placed early-top handler-check floorplan-check-bad reset-x reset-x-fault \
-  eco-bench eco-bench-base eco-walk-proof
+  eco-bench eco-bench-base eco-walk-proof bench-slots
 	@echo "== CI passed"
 
 # Scan shift of the routed handler, and its trials on damaged chains

@@ -20,7 +20,7 @@
   "bench": {
     "top": "dtu_tb",
     "files": [
-      "rtl/top/*.sv",
+      "build/dtu_top/synth/dtu_top.v",
       "tb/dtu_model.sv",
       "tb/dtu_tb.sv"
     ],
