@@ -47,10 +47,10 @@ HANDLER_SYNTH := $(BUILD_DIR)/dtu_handler/synth
 TOP_SYNTH := $(BUILD_DIR)/dtu_top/synth
 
 # The top takes the handler as a black box with the RTL's ports, whether or
-# not the handler's layout has written its views. The signed-off top of run
-# 55 was synthesized so (39,332 cells). Against the handler's slow view,
-# synthesis gave 39,361 cells and so another layout, which the build would
-# then not repeat.
+# not the handler's layout has written its views, so that the top's netlist
+# does not change with the handler's layout. Against the handler's slow
+# view, synthesis of release 1.0's top gave another netlist and so another
+# layout, which the build would then not repeat.
 TOP_MACRO_LIBS =
 TOP_BLACKBOXES = dtu_handler
 
