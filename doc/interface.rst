@@ -437,7 +437,8 @@ Handler partition ports
 -----------------------
 
 ``dtu_handler`` has the parameter ``NUM_SLOTS`` (default 8, accepted 2 to
-8), and ``dtu_top`` has the same default. Every input is registered inside
+8), and ``dtu_top`` has the same default and passes its own value to the
+eight handlers. The hardened handler is built at the default. Every input is registered inside
 the handler and every output comes from a flop. The exception is
 ``req_ready``, which feeds only the load enables of the request and skid
 registers.
