@@ -62,3 +62,6 @@ run,level,netlist_cells,change,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,ar
 71,dtu_top,39332,run 70's route with the ECO on the router's extraction (setup margin 25 ps and then 60 ps); the forecast reads -38.0 ps on u_cfg_cdc to u_core_regs.access_rdata under its 1.25 ns bound,eco,-38.8,,8.7,,0,,,,
 72,dtu_top,39332,run 70's route with the router's repair ahead of the rounds on the forecast (two rounds kept),eco,-0.9,,10.3,,0,,84822,,
 73,dtu_top,39332,run 72's route with a round of pulled gates after the repair rounds (one AO21 moved from the south strip into the hub and six buffers taken out); signed off,eco,14.56,0,10.31,,0,13237,84816,14.49,10.33
+74,dtu_top,39361,the host port's credit count that holds at 4095 and the handler views on sign-off's extraction; routed clean; the core reset climbs over H0 at x = 8 um and hw_valid stays 122 ps short on the forecast,eco,-121.65,-408.44,10.19,,0,,,,
+75,dtu_top,39361,every crossing over H0 sorted over every lane by where it would climb; detailed routing stalled at 12233 markers (M7 shorts between leads and down crossings over H0),route,,,,1,12233,,,,
+76,dtu_top,39361,each direction's crossings sorted over its own lanes; routed clean; the round of pulled gates gained 5.4 ps but left two pins over limits and was taken back,eco,3.96,,10.31,1,0,13625,90482,4.10,11.15

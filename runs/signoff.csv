@@ -28,19 +28,19 @@ dtu_handler_eco,synth_cells,20390
 dtu_handler_eco,timed_endpoints,29981
 dtu_handler_eco,wire_length_um,274741
 dtu_top,bench_host_write_gbps,51.2
-dtu_top,cell_area_um2,13236.8
+dtu_top,cell_area_um2,13625.1
 dtu_top,core_area_um2,298223
 dtu_top,die_area_um2,298574
 dtu_top,excepted_endpoints,20230
 dtu_top,exceptions,20
-dtu_top,hold_slack_ns,0.01033
+dtu_top,hold_slack_ns,0.011152
 dtu_top,max_delays_ns,20
 dtu_top,period_ns,1.25
-dtu_top,power_mw,208.645
-dtu_top,setup_slack_ns,0.01449
-dtu_top,synth_cells,39324
+dtu_top,power_mw,208.611
+dtu_top,setup_slack_ns,0.004104
+dtu_top,synth_cells,39353
 dtu_top,timed_endpoints,77637
-dtu_top,wire_length_um,2.96053e+06
+dtu_top,wire_length_um,2.94935e+06
 dtu_top_eco,bench_host_write_gbps,51.2
 dtu_top_eco,cell_area_um2,13236.8
 dtu_top_eco,core_area_um2,298223
