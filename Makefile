@@ -243,12 +243,13 @@ handler-equiv: handler-place | libs
 	  $(BUILD_DIR)/ci/equiv-handler,$(SS_CELL_LIBS) $(SS_MACRO_LIBS),$(HANDLER_RTL))
 
 # Synthesized top against the RTL, with the handlers as boxes compared at
-# their pins, and a damaged copy of the netlist, which must fail: the gate
-# before u_host_port.write_bytes[0], whose next state sign-off's own
-# comparison leaves to random simulation, of another kind. The damaged run
-# takes about four minutes and is left to make signoff.
-# The damage shows at the ports only after some 1,100 to 1,250 frames of
-# the checker's random runs. In a release run from a clean clone (Release
+# their pins, and a damaged copy of the netlist, which must fail: the XOR
+# before u_host_port.write_bytes[2], whose next state sign-off's own
+# comparison leaves to random simulation, made an XNOR. The gate before
+# bit 0 is an AOI21 since the host port's credit count changed, and has no
+# kind to swap with. The damaged run is left to make signoff.
+# On bit 0 the damage showed at the ports only after some 1,100 to 1,250
+# frames of the checker's random runs. In a release run from a clean clone (Release
 # run, in runs/), beside a sign-off run on twelve cores, the job with the
 # default budget of 1,200 s ended after 13 minutes with no answer, where
 # the same job found the difference in 3 to 5 minutes on a lighter
@@ -268,7 +269,7 @@ top-equiv: $(TOP_SYNTH)/dtu_top.v | libs
 top-equiv-bad: $(TOP_SYNTH)/dtu_top.v | libs
 	@echo "== dtu_top: a damaged netlist against the RTL, which must differ"
 	@mkdir -p $(TOP_EQUIV_BAD)
-	python3 flow/checks/netlist_fault.py $< 'u_host_port.write_bytes[0]' $(TOP_EQUIV_BAD)/dtu_top.v
+	python3 flow/checks/netlist_fault.py $< 'u_host_port.write_bytes[2]' $(TOP_EQUIV_BAD)/dtu_top.v
 	status=0; $(TOP_EQUIV_ENV) EQUIV_WALL=$(TOP_EQUIV_BAD_WALL) $(call netlist_equiv,dtu_top,$(TOP_EQUIV_BAD)/dtu_top.v,$(TOP_SYNTH)/stages,\
 	  $(TOP_EQUIV_BAD)/work,$(SS_CELL_LIBS),$(TOP_RTL)) || status=$$?; test $$status -eq 1
 	@echo "== the damaged netlist differs from the RTL, as it must"
