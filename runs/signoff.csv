@@ -42,17 +42,17 @@ dtu_top,synth_cells,39353
 dtu_top,timed_endpoints,77637
 dtu_top,wire_length_um,2.94935e+06
 dtu_top_eco,bench_host_write_gbps,51.2
-dtu_top_eco,cell_area_um2,13236.8
+dtu_top_eco,cell_area_um2,13625.1
 dtu_top_eco,core_area_um2,298223
 dtu_top_eco,die_area_um2,298574
 dtu_top_eco,eco_cells_changed,0
 dtu_top_eco,excepted_endpoints,20230
 dtu_top_eco,exceptions,20
-dtu_top_eco,hold_slack_ns,0.01033
+dtu_top_eco,hold_slack_ns,0.011152
 dtu_top_eco,max_delays_ns,20
 dtu_top_eco,period_ns,1.25
-dtu_top_eco,power_mw,208.702
-dtu_top_eco,setup_slack_ns,0.01449
-dtu_top_eco,synth_cells,39324
+dtu_top_eco,power_mw,208.668
+dtu_top_eco,setup_slack_ns,0.003263
+dtu_top_eco,synth_cells,39353
 dtu_top_eco,timed_endpoints,77637
-dtu_top_eco,wire_length_um,2.96053e+06
+dtu_top_eco,wire_length_um,2.94935e+06
