@@ -11,71 +11,57 @@ register port. It is built in ASAP7 for 800 MHz at the SS corner.
 
 ![Routed top level](runs/dtu_top_6_final.png)
 
-The picture is the routed top level of run 73 (Top level with spare
-cells, in `runs/`).
+The picture is the routed top level of run 76 (Slot count, host credits
+and views on sign-off's extraction, in `runs/`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 puts spare cells into the base layout of both levels, so that
-a late functional change costs metal masks only, and makes the zero-length
-skip of release 1.0's ECO revision again as a metal-only ECO on the new
-base. The RTL of both revisions, the `eco/` patches, the benches and the
-walk proofs are those of release 1.0.
+Release 1.2 mends two faults of the RTL and one of the flow, lays the top
+out again and signs off both revisions of both levels. The handler's RTL
+and netlist are those of release 1.1, and so are its base and metal-only
+ECO layouts (runs 66 and 67, built again with the same figures).
 
-What changed since release 1.0:
+What changed since release 1.1 (Slot count, host credits and views on
+sign-off's extraction, in `runs/`):
 
-- Spare cells at both levels (Spare cells, in the specification): 399 in 19 clusters in the handler, with scan flops on the chains, and 820 in 41 clusters at the top, without flops. A stage of the flow inserts them after global placement, inputs tied through tie cells and outputs open.
-- The ECO revision's handler is the base's signed-off routed handler rewired onto its spares (`make eco-handler`, metal only): every base cell keeps its master, place and orientation, fill included, and only M2 to M6 and V1 to V5 differ from the base (`make masks`). The all-layer ECO stage of release 1.0 stays as the fallback (`ECO_METHOD=all-layer`).
-- The top's ECO stage repairs on the forecast's parasitics after the router's own repair, and a round of pulled gates moves a gate that a path leads on a detour (Flow against sign-off, in the constraints document).
-- The top's flow counts its port budgets from the mean clock arrival over the top's and the handlers' registers as flat timing does, and flat timing asks 5 ps of hold on every port path. The port inputs' flat hold at FF is +8.88 ps in the base (release 1.0: +0.53 ps) and +9.04 ps in the ECO revision (release 1.0: +0.03 ps).
+- The top passes `NUM_SLOTS` to its eight handlers, so a top with fewer slots stores and reads 256 / `NUM_SLOTS` entries a slot, rounded down to a power of two (Checkpoint fill link, in the interface specification). The built configuration, eight slots, is unchanged, and synthesis of the top drops the parameter of the black-box handlers, which are built at that default.
+- The host credit counter holds at 4,095 instead of wrapping, and a credit returned while it is full is dropped (Host scatter writes).
+- The testbench has a host that returns a depth of 4,096 (`test=host_depth`, at the end of `test=credits_fills`) and a run on tops with two and four slots (`test=slot_entries`, `make bench-slots`). Both fail on release 1.1's RTL.
+- The Liberty views of both levels and revisions are timed on the extraction in sign-off's setting, which the hand-off delivers as each level's SPEF.
+- The handler's sign-off puts the top's synthesized netlist around the handler, because the sign-off command does not take the top's parameter override on a hardened block.
+- The top was laid out again (run 76): the crossings over H0 of each direction take its lanes in the order of where they would climb.
+- The interface specification and the integration notes state the rules that were missing at the ports and registers, and five sentences were corrected.
 
-| Level | Revision | Layout | Record run | Release run |
+No ECO script or patch became unneeded: the top was laid out anew from the
+mended RTL, and the ECO revision is release 1.1's metal-only ECO, made
+again on the same base handler.
+
+| Level | Revision | Layout | Record run | Release bars |
 |---|---|---|---|---|
-| `dtu_handler` | base | run 66 | 28 checks passed | 29 passed, also in a clean clone |
-| `dtu_top` | base | run 73 | 29 passed | 30 passed |
-| `dtu_handler` | ECO | run 67, metal-only ECO on run 66 | 29 passed | 30 passed |
-| `dtu_top` | ECO | run 73 with the ECO handlers | 29 passed | 30 passed |
-
-Release 1.1 is built from a clean clone of its commit with `make signoff
-RELEASE=1`, which lays out both revisions of both levels with the spare and
-metal-only ECO stages, runs the four sign-off configurations with the
-release bars, the project's own checks and the hand-off views. The release
-column gives the four configurations run with the release bars on the
-record runs' layouts in the working build (the handler's also in a clean
-clone). The one run of `make signoff RELEASE=1` from a clean clone of
-commit `34b2fb5` stopped after 33 minutes on the project's own trial of a
-damaged top netlist, whose checker gave no answer under load; it is to be
-made again (Release run, in `runs/`).
-
-![Spare cells of the handler](runs/dtu_handler_spares.png)
-
-The picture shows the handler's 399 spares in yellow, and in red the 199
-that the ECO revision wires in. Seven spare TIEHI cells also give it a
-constant 1, so 193 spares are left. The top's spares are in
-`runs/dtu_top_spares.png`.
+| `dtu_handler` | base | run 66 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed |
+| `dtu_top` | base | run 76 | SIGNOFF PASS, 29 passed | not run |
+| `dtu_handler` | ECO | run 67, metal-only ECO on run 66 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `dtu_top` | ECO | run 76 with the ECO handlers | SIGNOFF PASS, 29 passed | not run |
 
 | Target | Limit | Handler, base | Handler, ECO | Top, base | Top, ECO |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| Setup at SS, 1.25 ns, OCV | slack >= 0 | +51.7 ps | +35.7 ps | +14.5 ps | +14.5 ps |
-| Hold at FF | slack >= 0 | +18.5 ps | +18.5 ps | +10.3 ps | +10.3 ps |
-| Scan shift at 10 ns, setup at SS | slack >= 0 | +4.43 ns | +4.43 ns | +14.5 ps | +14.5 ps |
-| Port skew | <= 62.5 ps | 24.6 ps | 24.9 ps | 21.9 ps | 21.9 ps |
-| Clock slew at typical | <= 60 ps | 32.2 ps | 32.2 ps | 36.8 ps | 36.8 ps |
-| Walk step slack at sign-off | | +169.6 ps | +132.6 ps | | |
-| Walk registers at sign-off | | +113.1 ps | +72.5 ps | | |
+| Setup at SS, 1.25 ns, OCV | slack >= 0 | +51.7 ps | +35.7 ps | +4.1 ps | +3.3 ps |
+| Hold at FF | slack >= 0 | +18.5 ps | +18.5 ps | +11.2 ps | +11.2 ps |
+| Scan shift at 10 ns, setup at SS | slack >= 0 | +4.43 ns | +4.43 ns | +12.1 ps | +12.1 ps |
+| Port skew | <= 62.5 ps | 24.6 ps | 24.9 ps | 19.1 ps | 19.1 ps |
+| Clock slew at typical | <= 60 ps | 32.2 ps | 32.2 ps | 29.7 ps | 29.7 ps |
 | Host write throughput | >= 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | 51.20 GB/s | 51.20 GB/s |
 | Spare cells | about 2% | 399 (1.95%) in 19 clusters | 206 used, 193 left | 820 (2.08%) in 41 clusters | the same, unused |
 | Cells added, removed, resized, moved by the ECO | 0 each | | 0, 0, 0, 0 | | 0 (top frozen) |
-| Nets rerouted by the ECO | | | 334 | | none |
 | Mask layers that differ from the base | metal and via only | | M2 to M6, V1 to V5 (`make masks-handler`) | | M2 to M6, V1 to V5 (`make masks-top`) |
 | Static IR drop | 1% handler, 2% top | 0.30% | 0.30% | 1.95% | 1.96% |
 | IR drop of top and handler added | <= 3% per rail | | | VDD 2.25%, VSS 2.19% (`make ir-sum`) | VDD 2.25%, VSS 2.19% (`make eco-ir-sum`) |
-| Flat timing, both modes, three corners | met | | | setup +14.56 ps, hold +8.88 ps (`make flat-timing`) | setup +14.56 ps, hold +9.04 ps (`make eco-flat-timing`) |
-| Flat hold from the port inputs at FF | >= 5 ps | | | +8.88 ps (`pl_data[438]`) | +9.04 ps (`pl_data[438]`) |
-| SLVT share of the routed cells | <= 35% | 1.48% | 1.48% | 5.59% | 5.59% |
-| Synthesized cells | 20,460 / 39,332 / 203,012 planned at freeze | 20,456 | 20,390 | 39,324 (total 202,934) | 39,324 (total 202,406) |
-| Placed cells (taps and fill left out) | | 28,307 | 28,307 | 84,816 | 84,816 |
+| Flat timing, both modes, three corners | met | | | setup +6.36 ps, hold +8.90 ps (`make flat-timing`) | setup +6.36 ps, hold +10.28 ps (`make eco-flat-timing`) |
+| Flat hold from the port inputs at FF | >= 5 ps | | | +8.90 ps (`pl_hdr[67]`) | +10.28 ps (`pl_hdr[67]`) |
+| SLVT share of the routed cells | <= 35% | 1.48% | 1.48% | 3.59% | 3.59% |
+| Synthesized cells | 20,460 / 39,332 / 203,012 planned at freeze | 20,456 | 20,390 | 39,353 (total 202,963) | 39,353 (total 202,435) |
+| Placed cells | | 28,307 | 28,307 | 90,482 | 90,482 |
 | Die | 17,800 / 298,600 um2 | 155.0 x 114.7 um, 17,775 um2 | the same | L in a 650.1 x 459.3 um box, 298,574 um2 | the same |
 | Power on the workload | | 22.1 mW | 22.1 mW | 208.6 mW | 208.7 mW |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 19 | 28, 19 | 27, 19 | 27, 19 |
@@ -83,39 +69,61 @@ constant 1, so 193 spares are left. The top's spares are in
 | Scan shift through every chain | every bit | 3,388 and 3,387 flops, spares on them | the same chains | 20 chains, 94,880 bits | 20 chains, 94,880 bits |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | the same | the same |
 
-Against release 1.0 (run 21 and 60, and 61 for the ECO), the spares cost
-no timing at the handler (setup +51.7 ps against +46.4 ps, hold +18.5 ps
-against +11.3 ps; the walk step +169.6 ps against +170.3 ps), and the
-metal-only ECO keeps +35.7 ps of setup where the all-layer ECO kept +46.4 ps
-(walk step +132.6 ps against +153.9 ps). The top's setup is +14.5 ps against
-+15.2 ps, its hold +10.3 ps against +6.1 ps.
+The figures come from the four sign-off records in `runs/signoff.csv` as
+commit `999de3d` holds them and from the reports of those runs. The
+handler's two runs repeat their release 1.1 records to the last digit; the
+top's two were recorded on run 76. The flat timing, summed IR drop, scan
+shift, SLVT and mask rows were run on those layouts with the project's own
+checks (`make flat-timing ir-sum top-scan-shift top-vt-share masks`, `make
+handler-own-checks` and `make eco-own-checks`), and the forecast lay within
+10 ps of sign-off on the 200 worst ends of every session at both levels
+(`make correlation`). The handler's record run was repeated with the
+release bars (`--release`) and passed 29 checks, its record check among
+them, and so was the ECO handler's, which passed 30.
 
-The figures come from the four sign-off records in `runs/signoff.csv`
-as the release commit holds them (the handler's two first recorded at
-commit `bc20326` and recorded again with equal figures on the layouts of
-release 1.1, the top's two recorded with it) and the reports of those runs (handler runs 66 and 67,
-Spare cells and the metal-only ECO; top run 73, Top level with spare
-cells; both in `runs/`). The flat timing, summed IR drop, scan shift and
-SLVT rows were run on those layouts with the project's own checks, and the
-forecast lay within 10 ps of sign-off on the 200 worst ends of every
-session at both levels (`make correlation`). The walk rows come from the
-ECO record.
+Closed in release 1.2:
 
-Closed in release 1.1:
+- The top passes `NUM_SLOTS` to its handlers, and the host credit counter holds at 4,095, each with a testbench run that fails before the mend.
+- The views of both levels and revisions on sign-off's extraction, and the top's sign-off on handler views made that way.
+- The top laid out again with the new host port and signed off in both revisions.
+- The rules that the interface specification and the integration notes lacked at the ports and registers.
 
-- The spare-cell plan (Spare cells, in the specification) and the stage that inserts the spares after global placement, at both levels, laid out in the outlines, pins and floorplans of release 1.0 and signed off with `--record`.
-- The zero-length skip as a metal-only ECO on the signed-off spare handler (`make eco-handler`, `ECO_METHOD=metal` by default): every base cell keeps its master, place and orientation, fill included, and sign-off's `frozen` check holds the base layers, clock tree, pins, pin order and outline with zero changed cells of each kind. The ECO netlist is proved equal to the patched RTL by sign-off's equivalence check, and the planted fault stays and is caught.
-- The mask comparison of the two revisions' GDS at both levels (`make masks`, `flow/checks/gds_layers.py`), which fails on a moved or a resized cell (`make masks-bad`).
-- The top's ECO stage on the forecast's parasitics, with the round of pulled gates; the top signed off at +14.5 ps of setup, and flat hold from the port inputs at +8.88 ps at FF in the base.
-- The all-layer ECO stage stays buildable as the fallback (`make eco-handler ECO_METHOD=all-layer`, run once on the spare base, not signed off).
-- The integration notes give the spare inventory and the procedure for a later metal-only change.
+Open in release 1.2:
 
-Open in release 1.1:
+- Release 1.2 has no release commit: `make signoff RELEASE=1` was not run from a clean clone, and the two tops ran with `--record` only, not with the release bars.
+- The top's setup margin at sign-off is +4.1 ps. Its round of pulled gates gained 5.4 ps on the forecast but left two pins over their limits, and was taken back.
+- Two climbs over H0 on neighbouring tracks can change sides, since a climb's pins stand up to a site off its track and M7 cannot jog over H0. Detailed routing of run 75 stalled on such pairs, and run 68 with spare flops stalled on the same kind of pairs, which were not checked pin by pin. No lane rule keeps them apart yet: one that kept lanes of the other direction off the neighbouring tracks found no free track near x = 38.3 um and was dropped. The top's spare clusters still hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
+- The top's ECO stage still starts with the router's repair on its own extraction, with its margins (25 ps of setup, 30 ps of hold), because the rounds on the forecast alone lost their first round on a fresh route (run 70).
+- A top with fewer than eight slots is simulated in RTL only (`make bench-slots`). The hardened handler exists at eight slots, and the handler's sign-off sees the top as its synthesized netlist at that default.
+- The message byte counters wrap at 2^32 (Completions, in the interface specification), so a message that runs more than 2^32 bytes past its `MSG_BYTES` can complete again.
+- The budget of 3,600 s for the project's trial of a damaged top netlist (`make top-equiv-bad`) was not tried under every load.
 
-- Spare clusters with their scan flop stalled the top's detailed routing at about 13,400 M7 shorts between the climbs over H0, whatever their distance from the climbs' buffers, and the same placement without spares routed clean; without their flops (820 spares in 41 clusters) the top routes clean. The cause was not traced, so the top's clusters hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
-- The top's ECO stage still starts with the router's repair on its own extraction, with its margins (25 ps of setup, 30 ps of hold), because the rounds on the forecast alone lost their first round on the fresh route (-58.9 ps to -172.5 ps, run 70). The rounds on the forecast and the round of pulled gates finish from there, so the margins no longer decide what is signed off.
-- The top's round of pulled gates moves a gate only where its other inputs have slack for the move. On run 73's last end an AND5 that also stood in the south strip stayed (14 ps in hand), so the register crossing's read path still makes one detour through the channel beside H0.
-- Release 1.1 has no release commit yet: `make signoff RELEASE=1` from a clean clone has not run to its end. Its one run (commit `34b2fb5`) stopped on `make top-equiv-bad`, where the equivalence checker gave no answer after 13 minutes beside a sign-off run on twelve cores, though the same job finds the difference in 3 to 13 minutes elsewhere (at frames 1,104 to 1,248 of its random runs). The trial now has a budget of 3,600 s (commit `2ba7cff`); whether that holds under every load was not tried. In that run the top's layout had not begun after 33 minutes, since the trials and the handler's sign-off held both of the two jobs.
+## Release 1.1
+
+Release 1.1 put spare cells into the base layout of both levels (Spare
+cells, in the specification): 399 in 19 clusters in the handler, with scan
+flops on the chains, and 820 in 41 clusters at the top, without flops. It
+made the zero-length skip again as a metal-only ECO on the signed-off spare
+handler (`make eco-handler`): every base cell keeps its master, place and
+orientation, fill included, and only M2 to M6 and V1 to V5 differ from the
+base (`make masks`). The all-layer ECO stage of release 1.0 stays as the
+fallback (`ECO_METHOD=all-layer`). The top's ECO stage repairs on the
+forecast's parasitics after the router's own repair, with a round of pulled
+gates, and its port budgets count from the flat mean clock arrival.
+
+| Level | Revision | Layout | Record run | Release bars |
+|---|---|---|---|---|
+| `dtu_handler` | base | run 66 | 28 checks passed | 29 passed, also in a clean clone |
+| `dtu_top` | base | run 73 | 29 passed | 30 passed |
+| `dtu_handler` | ECO | run 67, metal-only ECO on run 66 | 29 passed | 30 passed |
+| `dtu_top` | ECO | run 73 with the ECO handlers | 29 passed | 30 passed |
+
+Its top signed off at +14.5 ps of setup and +10.3 ps of hold (208.6 mW),
+with flat hold from the port inputs at +8.88 ps (base) and +9.04 ps (ECO)
+at FF (Top level with spare cells, in `runs/`). The one run of `make
+signoff RELEASE=1` from a clean clone of commit `34b2fb5` stopped on the
+project's own trial of a damaged top netlist (Release run, in `runs/`), so
+release 1.1 has no release commit.
 
 ## Release 1.0
 
@@ -232,12 +240,13 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels with coverage, the walk proof at the handler's ports, equivalence of the synthesized top with the RTL, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks, and the ECO revision's bench and walk proof |
+| `make ci` | the test command: function checks of both levels with coverage, the walk proof at the handler's ports, equivalence of the synthesized top with the RTL, the handler through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels, floorplan checks, the ECO revision's bench and walk proof, and the testbench on tops with two and four slots |
 | `make synth-handler synth-top` | synthesis of each level, cell counts in the log |
 | `make handler-place`, `handler-cts`, `handler-route`, `handler-final`, `handler-abstract` | the handler's layout stages and its views for the top |
 | `make top-floorplan top-place top-cts top-route top-final` | the top level's layout stages; the final stage runs the timing ECO on the routed top ahead of the fillers |
 | `make top-abstract` | the top's LEF and Liberty views, one corner a session |
 | `make bench` | the testbench through the sign-off command on the RTL |
+| `make bench-slots` | the testbench's `test=slot_entries` on tops with two and four slots (`tb/run_slots.sh`) |
 | `make walk-equiv` | the walk step's serial form against its restructured form at the walk unit, and a try at the handler's ports with the equivalence checker, which gives no answer |
 | `make walk-proof` | the walk step's two forms at the handler's ports, with the open prover, a cover run and a mutant |
 | `make walk-forms` | the walk step's two forms synthesized and placed in the routed handler's outline, macro and pin places, and their walk registers' slack after placement at the slow corner beside the base's placed handler, in `build/walk_forms/summary.txt` (`-j2` with `PNR_THREADS=4` runs the forms side by side) |
@@ -256,8 +265,8 @@ SIGNOFF PASS counts as signed off.
 | `make handoff` | the hand-off views of both levels and revisions in `build/handoff/` |
 | `make signoff` | both revisions of both levels from a clean checkout: layouts, the ECO stage, the four sign-off runs, the project's own checks and the hand-off views, two jobs at a time; `RELEASE=1` applies the release bars, and `SIGNOFF_JOBS` sets the sign-off command's cores |
 
-A layout takes minutes (the top about ten on eight threads, the ECO stage
-one); the top's sign-off run takes well over an hour, most of it in DRC and
+A layout takes minutes (the top about sixteen on eight threads, ten of them
+in the ECO stage); the top's sign-off run takes well over an hour, most of it in DRC and
 the clock check. `PNR_THREADS` sets the router's threads (8 by default), and runs
 repeat exactly at a fixed count.
 
