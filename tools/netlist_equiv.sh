@@ -3,6 +3,9 @@
 set -euo pipefail
 
 # usage: tools/netlist_equiv.sh TOP ODB|NETLIST STAGES WORK_DIR LIBS... -- RTL...
+# STAGES is a synthesis run's stage folder, or several joined by ':', each
+# given to the checker as hints. A layout that a metal-only ECO made from
+# the base's netlist needs the base's stages beside the ECO synthesis's.
 # EQUIV_CLOCKS lists the clocks (clk by default); with more than one, the
 # checker's control rule is off, so glitches and crossings go unchecked.
 # EQUIV_BLACKBOXES lists modules of the RTL kept as boxes, compared at their
@@ -13,7 +16,11 @@ if [[ $# -lt 6 ]]; then
 fi
 top=$1
 odb=$(realpath "$2")
-stages=$(realpath "$3")
+IFS=: read -r -a stage_dirs <<< "$3"
+stages=()
+for dir in "${stage_dirs[@]}"; do
+  stages+=("$(realpath "$dir")")
+done
 mkdir -p "$4"
 work=$(realpath "$4")
 shift 4
@@ -80,12 +87,19 @@ if grep -Eq "^(stop|undriven|full_case|parallel_case|z) " in/findings.txt; then
   grep -E "^(stop|undriven|full_case|parallel_case|z) " in/findings.txt
   exit 4
 fi
-cp -r "$stages" in/stages
+hint_dirs=()
+for index in "${!stages[@]}"; do
+  hint=in/stages
+  [[ $index -gt 0 ]] && hint=in/stages_$index
+  cp -r "${stages[$index]}" "$hint"
+  hint_dirs+=("$hint")
+done
 
 # Write the job
 quoted=$(printf "'%s', " "${libs[@]}")
 read -r -a clocks <<< "${EQUIV_CLOCKS:-clk}"
 clock_list=$(printf "'%s', " "${clocks[@]}")
+hint_list=$(printf "'%s', " "${hint_dirs[@]}")
 control_line=""
 if [[ ${#clocks[@]} -gt 1 ]]; then
   control_line=$'\ncontrol_rule: off'
@@ -102,7 +116,7 @@ golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]${control_line}
 constants: {scan_en: 0, test_mode: 0}
-hints: ['in/stages']
+hints: [${hint_list%, }]
 threads: ${EQUIV_THREADS:-4}
 budget_wall_s: ${EQUIV_WALL:-1200}
 report_json: equiv.json

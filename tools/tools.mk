@@ -21,7 +21,8 @@ tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 walk_equiv = tools/walk_equiv.sh $(1)
 
 # Placed or synthesized netlist against the RTL:
-# $(call netlist_equiv,TOP,ODB or NETLIST,STAGES,WORK_DIR,LIBS,RTL), with
+# $(call netlist_equiv,TOP,ODB or NETLIST,STAGES,WORK_DIR,LIBS,RTL), STAGES
+# one stage folder or several joined by ":", with
 # EQUIV_CLOCKS and EQUIV_BLACKBOXES in the environment when needed
 netlist_equiv = tools/netlist_equiv.sh $(1) $(2) $(3) $(4) $(5) -- $(6)
 
