@@ -89,12 +89,17 @@ eco-count-bad: $(HANDLER_RESULTS)/3_place.def
 # ECO netlist against the patched RTL, and a copy in which the first spare
 # XNOR gate that the ECO uses is an XOR, which must differ. The checker has so
 # far given no answer on it (exit 2), so the bad input fails as a miss.
+# The metal-only ECO's netlist is the base's with the patch on its spares,
+# so the checker takes the base synthesis's stages as hints beside the ECO
+# synthesis's. With the ECO's alone it found no relation between the
+# registers and gave no answer (exit 2).
 ECO_HANDLER_RTL = $(addprefix $(ECO_TREE_DIR)/,$(HANDLER_RTL))
+ECO_EQUIV_STAGES = $(ECO_DIR)/build/dtu_handler/synth/stages:$(HANDLER_SYNTH)/stages
 ECO_EQUIV_BAD = $(ECO_DIR)/equiv-handler-bad
 .PHONY: eco-handler-equiv eco-handler-equiv-bad
 eco-handler-equiv: | libs
 	@echo "== ECO dtu_handler: routed netlist against the patched RTL"
-	$(call netlist_equiv,dtu_handler,$(ECO_DB_DIR)/6_final.odb,$(ECO_DIR)/build/dtu_handler/synth/stages,\
+	$(call netlist_equiv,dtu_handler,$(ECO_DB_DIR)/6_final.odb,$(ECO_EQUIV_STAGES),\
 	  $(ECO_DIR)/equiv-handler,$(SS_CELL_LIBS) $(SS_MACRO_LIBS),$(ECO_HANDLER_RTL))
 
 eco-handler-equiv-bad: | libs
@@ -103,7 +108,7 @@ eco-handler-equiv-bad: | libs
 	python3 flow/checks/netlist_fault.py --gate $(ECO_DB_DIR)/6_final.v \
 	  $$(awk -F'\t' '$$1 == "connect" && $$2 ~ /_xnor2_/ { print $$2; exit }' $(ECO_DB_DIR)/plan.tsv) \
 	  $(ECO_EQUIV_BAD)/dtu_handler.v
-	status=0; $(call netlist_equiv,dtu_handler,$(ECO_EQUIV_BAD)/dtu_handler.v,$(ECO_DIR)/build/dtu_handler/synth/stages,\
+	status=0; $(call netlist_equiv,dtu_handler,$(ECO_EQUIV_BAD)/dtu_handler.v,$(ECO_EQUIV_STAGES),\
 	  $(ECO_EQUIV_BAD)/work,$(SS_CELL_LIBS) $(SS_MACRO_LIBS),$(ECO_HANDLER_RTL)) || status=$$?; test $$status -eq 1
 	@echo "== the damaged netlist differs from the patched RTL, as it must"
 
