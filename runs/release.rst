@@ -85,3 +85,84 @@ be made; the damaged-netlist trial that stopped it now has a larger budget
 (commit ``2ba7cff``), and with two jobs at a time the top's layout, the
 longest path to the end of the run, should start as soon as the handler's
 views are written.
+
+Release 1.2
+-----------
+
+A clean clone of ``817b208``, with an empty build folder, ran ``make
+signoff`` (two jobs at a time, without the release bars) and stopped with
+exit 2 after 56 minutes, before the top's sign-off run. The job that failed
+was the project's equivalence check of the routed metal-only ECO handler
+against the patched RTL (``make eco-handler-equiv``); the other job, the
+top's layout, ran to its end before make stopped, so the output closes on
+the layout's table of stage times:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be pkt_first=0, rst_n=0: ...
+   netlist_equiv: dtu_handler: no proof (exit 2)
+   make[1]: *** [eco/eco.mk:97: eco-handler-equiv] Error 2
+   ...
+   6_report                          12           2227                  N/A
+   Total                           1965           5265
+   make: *** [Makefile:125: signoff] Error 2
+
+The check gave the same answer on the same layout on an idle machine
+(6 min 50 s), so it did not depend on the load. The equivalence checker
+took only the ECO synthesis's stages as hints, but the metal-only ECO's
+netlist is the base's routed netlist with the patch laid on its spares.
+With the base synthesis's stages beside them, the same job proved the
+netlist equal to the patched RTL in 38 s, with ``scan_en`` and
+``test_mode`` at 0 and no other assumption (commits ``a4960f6`` and
+``dae162a``). Naming the reset ``rst_n`` for two cycles, as the checker
+proposed, also proved it (1 min 45 s), but adds an assumption and was not
+taken. The damaged-netlist trial ``make eco-handler-equiv-bad``, which
+is not part of ``make signoff``, still gets no answer (exit 2) with both
+sets of hints, and stays a listed miss.
+
+A clean clone of ``dae162a``, which holds that change, then ran ``make
+signoff`` from an empty build folder, two jobs at a time, without the
+release bars, and ended with exit 0 after 12,184 s (3 h 23 min). It built
+both revisions of both levels, ran the four sign-off configurations, the
+project's own checks with their bad inputs and the hand-off views. The
+sign-off command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_handler: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtu_handler_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS dtu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dtu_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+In the clone, where no locked folder lies beside the checkout, the lock
+check is not applicable, and each run's record check passed against
+``runs/signoff.csv``:
+
+=================== ========== ============ ============ =========== ===========
+Run                 Verdict    Setup, SS    Hold, FF     Power       Record
+=================== ========== ============ ============ =========== ===========
+dtu_handler         PASS       +51.70 ps    +18.45 ps    22.12 mW    equal
+dtu_handler_eco     PASS       +35.67 ps    +18.45 ps    22.13 mW    equal
+dtu_top             PASS       +4.10 ps     +11.15 ps    208.61 mW   equal
+dtu_top_eco         PASS       +3.26 ps     +11.15 ps    208.67 mW   equal
+=================== ========== ============ ============ =========== ===========
+
+The top's layout in the clone has the 90,482 cells of run 76. Among the
+project's own checks in the same run:
+
+- ``make eco-handler-equiv``: EQUIVALENT with ``scan_en`` and
+  ``test_mode`` at 0.
+- ``make top-equiv``: EQUIVALENT; ``make top-equiv-bad``: NOT-EQUIVALENT
+  (exit 1) after 633 s of its 3,600 s budget, beside the handler's sign-off
+  run.
+- Flat timing met in all six sessions: base setup +6.36 ps at SS and hold
+  +8.90 ps at FF (``pl_hdr[67]``); ECO hold +10.28 ps.
+- Summed IR drop: VDD 2.248%, VSS 2.187% (3% allowed).
+- Scan shift through all 20 top chains (94,880 bits) in both revisions,
+  each damaged-chain trial failing; SLVT share 1.48% (handler) and 3.59%
+  (top); ``make masks``: only M2 to M6 and V1 to V5 differ.
+- ``make correlation``: the forecast within 10 ps of sign-off in all six
+  comparisons, and ``make correlation-bad`` failing.
+
+``make signoff RELEASE=1`` from a clean clone, which applies the release
+bars to all four runs, was not run for release 1.2.

@@ -87,16 +87,17 @@ Closed in release 1.2:
 - The views of both levels and revisions on sign-off's extraction, and the top's sign-off on handler views made that way.
 - The top laid out again with the new host port and signed off in both revisions.
 - The rules that the interface specification and the integration notes lacked at the ports and registers.
+- `make signoff` from a clean clone of commit `dae162a`, with an empty build folder: exit 0 after 3 h 23 min, all four sign-off runs SIGNOFF PASS with their record checks equal to `runs/signoff.csv`, and the project's own checks with their bad inputs (Release run, in `runs/`). The project's equivalence check of the metal-only ECO handler takes the base synthesis's stages as hints beside the ECO's, and proves it (`make eco-handler-equiv`).
 
 Open in release 1.2:
 
-- Release 1.2 has no release commit: `make signoff RELEASE=1` was not run from a clean clone, and the two tops ran with `--record` only, not with the release bars.
+- Release 1.2 has no release commit: `make signoff RELEASE=1` was not run from a clean clone, and the two tops ran without the release bars.
 - The top's setup margin at sign-off is +4.1 ps. Its round of pulled gates gained 5.4 ps on the forecast but left two pins over their limits, and was taken back.
 - Two climbs over H0 on neighbouring tracks can change sides, since a climb's pins stand up to a site off its track and M7 cannot jog over H0. Detailed routing of run 75 stalled on such pairs, and run 68 with spare flops stalled on the same kind of pairs, which were not checked pin by pin. No lane rule keeps them apart yet: one that kept lanes of the other direction off the neighbouring tracks found no free track near x = 38.3 um and was dropped. The top's spare clusters still hold no flop, and a later change at the top that needs a register cannot be made in metal alone.
 - The top's ECO stage still starts with the router's repair on its own extraction, with its margins (25 ps of setup, 30 ps of hold), because the rounds on the forecast alone lost their first round on a fresh route (run 70).
 - A top with fewer than eight slots is simulated in RTL only (`make bench-slots`). The hardened handler exists at eight slots, and the handler's sign-off sees the top as its synthesized netlist at that default.
 - The message byte counters wrap at 2^32 (Completions, in the interface specification), so a message that runs more than 2^32 bytes past its `MSG_BYTES` can complete again.
-- The budget of 3,600 s for the project's trial of a damaged top netlist (`make top-equiv-bad`) was not tried under every load.
+- The budget of 3,600 s for the project's trial of a damaged top netlist (`make top-equiv-bad`) was not tried under every load. In the clean clone of `dae162a` the trial found the difference after 633 s, beside the handler's sign-off run.
 
 ## Release 1.1
 
